@@ -1,0 +1,181 @@
+Cygnus-PPM specification
+========================
+
+Cygnus-PPM is the gated peak-power and droop tracker of a four-channel pulsed-radar peak power meter. It takes four 14-bit envelope streams at 120 MS/s each, corrects them with a short FIR, converts them to dB, and keeps for every channel a 1,024-bin amplitude histogram (from which software forms the CCDF), a pulse detector with a least-squares fit of top level, droop and overshoot, and four 64-bin histograms of the pulse parameters. The top level time-stamps the pulses, merges their descriptors into one FIFO drained over a 64-bit valid/ready link, forwards the corrected trace, and carries the APB registers.
+
+The design is built in IHP SG13G2 at 120 MHz. Four copies of one hardened channel partition (``ppm_channel``) sit under the top level (``cygnus_ppm``). What is seen at the ports and registers, and the exact arithmetic, is given in the interface note (*Cygnus-PPM interface*). This note gives the structure behind it, the floorplan and the clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Cells
+   * - Channel partition
+     - ``ppm_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist (CCDF), 1 x RM_IHPSG13_1P_256x32_c2_bm_bist (pulse histograms)
+     - 17,000 estimated; measured figure under *Size and FIR_TAPS*
+   * - Top
+     - ``cygnus_ppm``
+     - top
+     - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist (descriptor FIFO)
+     - 11,000 estimated for its own logic
+
+The partition has one sizing parameter, ``FIR_TAPS`` (4 to 8). It is set once in the RTL and never overridden at an instance, so all four copies are the same hardened block.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Logic
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - All datapath logic of both levels, the ``clk`` half of the APB bridge
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - The ``pclk`` half of the APB bridge
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clock ports carry the 25 MHz shift clock. Chains never mix ``clk`` and ``pclk`` registers, so no lockup latch is needed between the domains.
+
+Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fast corners. Uncertainty is 250 ps for setup and 50 ps for hold in every mode.
+
+**Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through two register stages, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``.
+
+Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, its two synchronizer flops and the extra register behind them. A reset of one domain alone therefore clears both halves before any toggle edge can cross, and it can never be taken for an acknowledge or for a new request. Each synchronized toggle also passes one more register than the synchronized reset, so that on release the reset is seen first even if both arrive in the same cycle. What each reset does at the ports is listed in the interface note (*Resets*).
+
+**Minimum reset length.** Each reset must be held low for at least 4 ``pclk`` cycles (80 ns, nearly 10 ``clk`` cycles). Assertion acts at once through the asynchronous clears, so the length is set by release: the other domain's synchronizer must see the reset in at least one of its own edges so that a pending APB transfer is answered with ``apb_pslverr``. Two ``pclk`` edges would be enough; we ask for four to leave margin for the synchronizer's settling and for a tester's edge placement.
+
+**Reset of one domain alone.** A ``clk`` reset alone stops the acquisition, empties the descriptor FIFO, clears the time stamp and all ``clk`` registers, and starts a clear sweep in every channel (512 cycles) so the histograms start at zero. The ``pclk`` side answers a pending transfer, and every transfer during the reset, with ``apb_pslverr``. A ``pclk`` reset alone abandons a pending transfer and holds ``apb_pready`` low; the acquisition and the descriptor drain go on.
+
+Pipeline
+--------
+
+The sample path never stalls. Every register stage carries one slot (``valid``, the four lanes, gate, acquisition flag) per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 0
+     - top
+     - Sample port (slot time stamp taken here)
+   * - 1
+     - top
+     - Input register at the west pins: samples, ``sample_valid``, ``trigger``; gate generator and time stamp alongside
+   * - 2
+     - top
+     - Channel station: ``{valid, gate, acq_active, lane}`` of each channel, one stage, equal for all four
+   * - 3
+     - partition
+     - Input register at the pins
+   * - 4 to 7
+     - partition
+     - FIR: products, two adder-tree stages, rounding and clamp
+   * - 8
+     - partition
+     - Trace register; dB conversion starts
+   * - 9
+     - top
+     - Trace output register at the east pins; ``trace_data`` valid
+   * - 8 to 10
+     - partition
+     - dB conversion: leading-one detect and normalize, table and interpolation, scale and round
+   * - 11 to 13
+     - partition
+     - CCDF read, SRAM data register, increment and write
+   * - 11 on
+     - partition
+     - Pulse detector, queue, fit engine (16 cycles a pulse), histogram sequencer (8 cycles a pulse)
+
+Trace latency is therefore fixed at 9 cycles, within the limit of 14, and equal in every channel by construction: every channel has the same station and the same partition, and the gate and acquisition flag leave the same top register stage as the samples. No stage depends on the channel's position on the die. The only thing that differs between the four channels is wire length, which is absorbed in the budgets below.
+
+CCDF update
+-----------
+
+Bins 0 to 511 live in the first 2P SRAM and bins 512 to 1023 in the second; bit 9 of the bin selects the SRAM. The bin of slot n is read on port A in cycle t. The SRAM samples the address at the end of cycle t, and its data (6.62 ns clock-to-output at the slow corner) is registered with no logic in front at the end of t+1. In t+2 the count is incremented and written on port B, so it is stored at the end of t+2.
+
+When slot n reads, slots n-1 and n-2 are still in flight, and the write of n-2 lands on the same edge as the read of n. The SRAM returns the old word then, so the read of n compares its bin with both in-flight bins and takes the forwarded count instead of the SRAM's, n-1 first. The loop from the registered count through the 10-bit compare, the forwarding mux and the 32-bit saturating increment back to write data is one cycle. Counts saturate at 2^32-1. A bin in the other SRAM never matches, since the compare covers all 10 bits.
+
+Pulses
+------
+
+**Detection.** The detector runs on the dB code of gated slots, with the two thresholds of ``THRESH``. The exact rule is in the interface note (*Pulses*). In short, a pulse starts at the first gated sample at or above the high threshold, grows while samples stay at or above the low threshold, and ends at the first sample below it or when the gate closes. A signal that is already high when the gate opens starts a pulse on the first gated sample. A gate closing or the end of the acquisition closes an open pulse in the slot where the gate falls, even with no valid sample there, so a pulse never holds ``chan_idle`` low after the acquisition. The width counts gated samples only.
+
+**Density rule.** The statement of work asks that every pulse of at least 8 samples that starts at least 16 samples after the previous one be counted. We read "the previous one" as the previous pulse that was itself counted under the rule. Under this reading the set of guaranteed pulses is as large as under any other, because a pulse that must be counted under a stricter reading is also qualified here. The detector marks such pulses *qualified*: at least 8 samples, and a start at least 16 valid slots after the start of the previous qualified pulse of the same acquisition.
+
+**Densest case.** Qualified pulses start at least 16 slots apart and last at least 8, so their ends can be 9 slots apart (lengths 15 then 8), and n ends take no fewer than 16(n-2)+9 slots for n of 2 or more. The fit engine holds a pulse for exactly 16 slots. Suppose a non-qualified pulse has just entered the engine when a run of qualified pulses starts. Pulse k of the run then enters the engine no later than 16k slots after the first end, while pulse k+1 ends no earlier than 16(k-1)+9 slots after it. So at any end at most two qualified pulses wait, and the two-entry queue never overflows. This is why a non-qualified pulse may enter the engine only when the engine is free and the queue is empty. Without the qualification, noise pulses 9 slots apart would fill the queue and push out a qualified pulse (design review R1).
+
+**Fit engine.** The detector accumulates, per pulse, the sample count, S0 = sum of codes and S1 = sum of index times code over the first 4,095 samples, the peak over all samples, and the pulse's age in cycles. At the pulse's end these are captured into the queue. The engine computes ``top`` (a rounded mean), ``droop`` (the fall of the least-squares line across the pulse), ``overshoot`` and ``width`` as the interface note defines them, with two sequential dividers side by side. The limit of 4,095 samples keeps the droop numerator at 38 bits and the divider to 12 quotient bits.
+
+**Pulse histograms.** After the fit, a sequencer adds one count to each of the four histograms (top, droop, overshoot, width, 64 bins each) in the 1P 256x32 SRAM, word ``{h, bin}``. Each read-modify-write reads in one cycle, registers the data at the SRAM pins in the next and writes in the one after, and the four are interleaved as R0 R1 W0 W1 R2 R3 W2 W3, eight cycles a pulse. The engine issues at most one pulse every 16 cycles and the four words of one pulse are in different histograms, so no forwarding is needed.
+
+**Time stamps.** The partition does not know the top's time. It reports each pulse's age: the cycles from the slot in which the first sample was at the partition's pins to the cycle in which ``pulse_valid`` is high. The top captures ``pulse_valid`` into the channel's two-entry input buffer and computes the stamp as it does so, as the current count minus the fixed latency from the sample port to the partition pins minus the age. One pulse seen on four lanes therefore gets one stamp, whatever the round-robin order and drain traffic do afterwards (design review R4).
+
+Acquisition, drain, clear and readout
+-------------------------------------
+
+``START`` opens an acquisition once every channel is idle. Triggers then open the gate as the interface note defines it. ``STOP`` closes the gate at once. Samples and pulses already inside the channels still finish: the CCDF tail is 11 cycles, and the last pulses need up to two fits and the sequencer, about 60 cycles. Each partition drives ``chan_idle`` once no gated slot is in its stages, no pulse is open, and its queue, engine, sequencer and clear sweep are empty.
+
+Readout of the histograms and ``CLEAR`` are accepted only while all four channels are idle and no acquisition runs; otherwise they end with ``apb_pslverr`` at once rather than waiting (design review R2, R3). A clear sweeps every SRAM word through the write ports in 512 cycles, and ``START`` is refused while it runs. Readout uses port A of the CCDF SRAMs and the port of the pulse-histogram SRAM, which are free while the channel is idle.
+
+Pulse descriptors are merged round-robin from the four input buffers into the FIFO. Each descriptor is written as one entry of 128 bits, one half in each 512x64 SRAM. Writes have priority on the single ports, and the drain reads an entry in a free cycle and registers it at the SRAM pins, then sends it as two beats. ``desc_ready`` arrives late in the cycle, so it only steers the enables of the small output stage, never an SRAM pin. At the densest pulse rate the port load is about 0.5. The first beat carries a start marker, so a receiver can discard an orphan beat left by a ``clk`` reset between the beats (design review R6).
+
+APB bridge
+----------
+
+The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` half sees the request through a two-flop synchronizer and one more register, performs the access on the top registers or over a channel's ``cfg_*`` port, stores read data and status, and toggles an acknowledge. The ``pclk`` half sees that the same way and raises ``apb_pready`` for one cycle. The held address, data and result cross as data qualified by the toggles, stable while they cross.
+
+A transfer starts on ``apb_psel`` while the bridge is idle, whether ``apb_penable`` is already high or not. An access whose setup phase falls while the ``pclk`` half is still in reset is therefore started in its access phase, and ``apb_pready`` stays low until it completes (design review R5).
+
+Size and FIR_TAPS
+-----------------
+
+``FIR_TAPS`` is set from the first full synthesis to the value that brings the partition nearest 17,000 cells. The counts and the choice are recorded here and in the run table once that synthesis has run.
+
+Floorplan
+---------
+
+**Utilization** is counted as OpenROAD reports it: standard-cell area (no fill, tap or clock-tree cells) plus macro area, over the core area. The partition outline is set for 52% after placement and scan insertion. Its first estimate is 17,000 cells of about 20 um2 (a scan flop is about 69 um2), 340,000 um2, plus the three SRAMs' 351,000 um2, which gives a core of about 1.33 mm2, about 1,190 x 1,120 um. The outline is fixed at RTL freeze from the synthesized area, and the project's floorplan check reports the figure at placement and on the final database.
+
+**Partition.** All signal pins sit in one window at the west end of the pin edge, which is the north edge when the partition is placed R0. The two 2P SRAMs face each other in the south-east corner, the lower one MX and the upper one R0, with the CCDF update in a channel of about 100 um between their pin edges. The 1P 256x32 sits above them, MX, with its pins facing the logic. The FIR, the input and output registers and the channel registers sit at the pin window, and the pulse detector between it and the pulse-histogram SRAM.
+
+**Top.** The die is 1.2 tall per 1 wide. The partitions stand in two rows and two columns. The south partitions are placed R0 with the pin edge north and the north partitions MX with the pin edge south, so every partition faces the band between the rows through the same pin plan. The pin window is at the west end, so the west partitions receive samples within a few tens of microns of the west pins, and the east ones about 1.1 mm away.
+
+- The band holds all top logic and both descriptor SRAMs. The SRAMs sit in its east part with their pins facing the merge logic, and block no pin window and no path between the channel mouth, the west pins and the east pins. Input registers sit at the west pins, output registers at the east pins, and the APB bridge, registers and clock root under the channel mouth.
+- The only channels between partitions are the two vertical ones between the columns, each at most 50 um wide and plain (routing and repeaters only).
+- A north strip of about 40 um runs along the north edge above the north partitions. The APB, scan, clock and reset pins (about 100) spread along it at two-track spacing and gather on Metal3 and Metal5 into the channel, which carries them to the band on Metal2 and Metal4. The 50 um channel mouth alone has only about 104 Metal2 tracks, which is why the pins are not placed in the mouth itself (design review R9), and why the top has at most six scan chains.
+- The die is 2 x partition width + 50 um wide and 1.2 times that tall. With the estimate above that is about 2,430 x 2,916 um, which leaves a band of about 640 um under the north strip.
+
+**Layers.** Partition signals use Metal1 to Metal5, the partition grid Metal5 and TopMetal1, and its supply pins are on TopMetal1. The SRAM supply pins (Metal4 columns) are crossed by Metal5 stripes in a macro grid inside the partition. Top signals use Metal1 to Metal5 and the top grid TopMetal1 and TopMetal2, which joins the partitions' TopMetal1 pins from TopMetal2. Over the descriptor SRAMs, TopMetal1 straps join their Metal4 supply columns by via stacks with Metal5 landing pads only, so top power stays off Metal5 and Metal5 stays free for signals across the SRAMs (design review R10).
+
+**IR drop** is shared between the levels: at most 1.5% inside the partition and 1.5% at the top, each per rail, 3% in all.
+
+Clock tree
+----------
+
+One tree runs from ``clk`` at the channel mouth, balanced to the partitions' ``clk`` pins with each partition's own insertion delay from its timing view. SRAM clock pins hang on the register tree rather than on a separate macro tree. The partition's tree respects the kit's fanout limit of 8.
+
+Partition budgets
+-----------------
+
+Every partition input comes from a top register (station, register bank or reset stage) and every output leaves a partition register. The first cut of the budget gives the top 45% of the period to bring an input to the partition pin and gives the partition 35% to bring an output from its register to the pin; the rest of each path belongs to the top's wire. The worst case is a west partition's trace output, which crosses about 2 mm to the east pins. The budget file (``constraints/ppm_channel_budget.tcl``) gives each port's figure with its reason, and flat timing must show every budget met at all four placed instances.
+
+Scan
+----
+
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 with top registers in front, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
