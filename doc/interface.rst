@@ -276,7 +276,7 @@ A trigger is a slot in which ``trigger`` is 1. While an acquisition runs and the
 Time stamps
 -----------
 
-A 48-bit counter is cleared by the ``clk`` reset and counts every cycle. The time stamp of a slot is the counter's value in that slot, so consecutive slots differ by one. ``TRIG_TIME`` holds the stamp of the last accepted trigger, and each descriptor holds the stamp of its pulse's first sample. One pulse seen on four lanes at once gets one stamp in all four descriptors.
+A 48-bit counter is 0 while the ``clk`` domain is in reset and counts every cycle after. The time stamp of a slot is the counter's value in the next cycle, when the slot sits in the top's input register, so consecutive slots differ by one and no slot after reset has stamp 0. ``TRIG_TIME`` holds the stamp of the last accepted trigger, and each descriptor holds the stamp of its pulse's first sample. One pulse seen on four lanes at once gets one stamp in all four descriptors.
 
 Trace
 -----
@@ -340,14 +340,14 @@ Each fitted pulse gives one 128-bit descriptor, sent as two beats on ``desc_data
      - 9:0
      - overshoot
 
-Descriptors of one channel leave in the order of that channel's pulses. Descriptors of different channels may be interleaved in any order. The FIFO holds 512 descriptors. When a new descriptor finds it full, the new descriptor is dropped and counted in ``DESC_DROPPED``; nothing already in the FIFO is lost. When the FIFO is empty ``desc_valid`` is 0.
+The drain sends at most one descriptor every three cycles, more than the densest pulse rate of the four channels together (one in four cycles). Descriptors of one channel leave in the order of that channel's pulses. Descriptors of different channels may be interleaved in any order. The FIFO holds 512 descriptors. When a new descriptor finds it full, the new descriptor is dropped and counted in ``DESC_DROPPED``; nothing already in the FIFO is lost. When the FIFO is empty ``desc_valid`` is 0.
 
 A ``clk`` reset drops ``desc_valid`` at once, also between the two beats of a descriptor, and empties the FIFO. A receiver that sees a beat with the start marker while it expects a second beat discards the orphan first beat. ``desc_ready`` is ignored while the ``clk`` domain is in reset.
 
 Registers
 ---------
 
-The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. A transfer takes about 3 ``pclk`` and 4 ``clk`` cycles, more for a channel word. Addresses are byte addresses; every register is 32 bits wide.
+The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. A transfer takes about 6 ``pclk`` cycles for a top register and 8 for a channel word. ``apb_prdata`` and ``apb_pslverr`` are 0 whenever ``apb_pready`` is 0. Addresses are byte addresses; every register is 32 bits wide.
 
 A transfer ends with ``apb_pslverr`` = 1, and has no effect, when its address is unmapped, when it writes a read-only word, when it is refused as stated below, or when the ``clk`` domain is in reset. A refused read returns 0.
 
@@ -417,9 +417,9 @@ Commands:
 - ``START`` starts an acquisition and clears ``TRIG_ACCEPTED``, ``TRIG_IGNORED`` and ``DESC_DROPPED``. It is refused while an acquisition runs or while any channel is not idle (so also during a clear).
 - ``STOP`` ends an acquisition. Pulses and samples already inside the channels are finished. A ``STOP`` with no acquisition running has no effect.
 - ``CLEAR`` zeroes the CCDF and pulse histograms and the counters of all four channels. It takes 512 cycles, during which the channels are not idle. It is refused while an acquisition runs or while any channel is not idle.
-- Only one command bit may be set in one write; a write with more than one is refused.
+- Only one command bit may be set in one write; a write with more than one is refused. A write with none has no effect and is not refused.
 
-The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels.
+The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels. ``GATE_DELAY`` and ``GATE_WIDTH`` written during an acquisition apply from the next accepted trigger, and a new width also applies to a gate already open, so tests write them between acquisitions.
 
 Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the channel and ``apb_paddr[12:2]`` is the word address (``cfg_addr``; bit 11 of ``cfg_addr`` is 0).
 
@@ -538,6 +538,7 @@ Resets
 - Either reset clears both halves of the APB handshake, so no transfer is left pending and none is repeated.
 - The first APB access may come in the first ``pclk`` cycle after ``presetn`` rises, and the first sample, trigger or ``desc_ready`` in the first ``clk`` cycle after ``rst_n`` rises: such an access waits for ``apb_pready`` or has no effect, and is never lost half-done.
 - A sample in the first 8 slots after ``rst_n`` rises may or may not be taken; samples from slot 8 on are taken.
+- APB transfers still end with ``apb_pslverr`` until the ``pclk`` side has seen ``rst_n`` released, up to 4 ``pclk`` cycles after ``rst_n`` rises.
 
 Scan
 ----

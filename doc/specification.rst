@@ -52,7 +52,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 
 Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fast corners. Uncertainty is 250 ps for setup and 50 ps for hold in every mode.
 
-**Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through two register stages, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``.
+**Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``.
 
 Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, its two synchronizer flops and the extra register behind them. A reset of one domain alone therefore clears both halves before any toggle edge can cross, and it can never be taken for an acknowledge or for a new request. Each synchronized toggle also passes one more register than the synchronized reset, so that on release the reset is seen first even if both arrive in the same cycle. What each reset does at the ports is listed in the interface note (*Resets*).
 
