@@ -65,7 +65,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - S1
      - A reset of one domain alone clears its toggle; the change crosses a two-flop synchronizer while the synchronized reset crosses another, and if the reset arrives a cycle late the other side takes the toggle change for an acknowledge (a lost write reported as done) or a new request (a held write repeated).
      - high
-     - The cross-domain reset asserts asynchronously and clears the other side's toggle synchronizer; each synchronized toggle also passes one more register than the reset.
+     - The cross-domain reset asserts asynchronously and clears the other side's toggle, toggle synchronizer and last-seen register together, so no toggle edge can cross ahead of it; on release every compared value is 0 on both sides.
      - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``: reset in each cycle of a transfer, random one-cycle offsets
    * - S2
      - A pulse already above threshold when the gate opens and still above it when the gate closes has no defined start, end or count; a detector that waits for a falling crossing leaves it open and ``chan_idle`` low.

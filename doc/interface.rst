@@ -201,6 +201,8 @@ All signal ports are synchronous to ``clk``. Inputs are registered at the partit
      - ``age``
      - Cycles from the slot in which the pulse's first sample was at the partition's sample pins to the cycle in which ``pulse_valid`` is high
 
+Inside the partition a slot counts as gated only when ``sample_gate`` and ``acq_active`` are both 1; the top never opens the gate outside an acquisition.
+
 Register request on ``cfg_*``: the top raises ``cfg_sel`` for one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in that cycle. The partition answers with ``cfg_ack`` high for exactly one cycle, 2 to 8 cycles later, with ``cfg_rdata`` valid in that cycle (0 after a write). Only one request is outstanding. The partition acknowledges every address; the top decides which accesses are refused. The top may request all four partitions in the same cycle.
 
 Signal processing
@@ -228,9 +230,9 @@ Samples before the first valid slot after reset are 0. The delay line moves only
 
 - With no pulse open, a gated valid slot with d >= ``THRESH_HIGH`` starts a pulse. The slot is the pulse's first sample. This also holds for the first gated slot after the gate opens, so a signal that is already high when the gate opens starts a pulse there.
 - While a pulse is open, each gated valid slot with d >= ``THRESH_LOW`` is added to it. The pulse ends at the first gated valid slot with d < ``THRESH_LOW`` (which is not part of it), or at the first slot whose gate is 0, whether or not that slot is valid. Slots that are not valid add nothing and end nothing. A pulse therefore never outlives the gate or the acquisition.
-- The slot at which a pulse ends is its *end slot*.
+- The slot at which a pulse ends is its *end slot*. The end slot cannot start a new pulse.
 
-A pulse is *qualified* when it has at least 8 samples and its first sample comes at least 16 valid slots after the first sample of the previous qualified pulse of the same acquisition (the first pulse of an acquisition needs only the 8 samples). Qualified pulses are never dropped. This is the reading of the pulse-density rule that the design guarantees; any pulse that the rule asks to be counted is qualified under it.
+A pulse is *qualified* when it has at least 8 samples and its first sample comes at least 16 valid slots (gated or not) after the first sample of the previous qualified pulse of the same acquisition (the first pulse of an acquisition needs only the 8 samples). Qualified pulses are never dropped. This is the reading of the pulse-density rule that the design guarantees; any pulse that the rule asks to be counted is qualified under it.
 
 **Fit.** Over the first Nf = min(N, 4095) samples y(0) .. y(Nf-1) (codes) of a pulse of N samples, with S0 = sum y(i) and S1 = sum i y(i):
 
@@ -243,7 +245,7 @@ A pulse is *qualified* when it has at least 8 samples and its first sample comes
 
 - it enters the engine at once if the engine is free and the queue is empty;
 - else, if qualified, it joins the queue;
-- else it is dropped and counted in ``DROPPED``.
+- else it is dropped and counted in ``DROPPED``. (A qualified pulse that found the queue full would be dropped and counted too; the density rule makes that impossible.)
 
 Every pulse that enters the engine is fitted, counted in the histograms and gives one descriptor. Pulses leave a channel in the order they entered the engine.
 
@@ -435,7 +437,7 @@ Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the chan
      - ``COEF0`` to ``COEF7``
      - RW
      - 0x4000 for ``COEF0``, else 0
-     - FIR coefficient k in bits 15:0, signed. Words at and above ``FIR_TAPS`` read 0 and ignore writes
+     - FIR coefficient k in bits 15:0, signed; bits 31:16 read 0. Words at and above ``FIR_TAPS`` read 0 and ignore writes
    * - 0x008
      - ``THRESH``
      - RW
@@ -455,7 +457,7 @@ Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the chan
      - ``CHAN_STATUS``
      - R
      - 0
-     - Bit 0 idle, bit 1 clear running, bit 2 pulse open
+     - Bit 0 idle, bit 1 clear running (the 512 sweep cycles), bit 2 pulse open
    * - 0x011
      - ``GATED_SAMPLES``
      - R
@@ -482,7 +484,7 @@ Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the chan
      -
      - Word 0x400 + b: count of CCDF bin b
 
-Other words are unmapped. Reads of ``PULSE_HIST`` and ``CCDF`` (readout) are refused while an acquisition runs or while any channel is not idle. Other channel registers may be read and written at any time. A write to ``COEF*``, ``THRESH``, ``CCDF_OFFSET`` or ``HIST_SHIFT`` during an acquisition takes effect at some slot within 16 cycles of the write, which is not defined further, so tests write them between acquisitions.
+Unused bits of every register read 0. Other words are unmapped. Reads of ``PULSE_HIST`` and ``CCDF`` (readout) are refused while an acquisition runs or while any channel is not idle. Other channel registers may be read and written at any time. A write to ``COEF*``, ``THRESH``, ``CCDF_OFFSET`` or ``HIST_SHIFT`` during an acquisition takes effect at some slot within 16 cycles of the write, which is not defined further, so tests write them between acquisitions.
 
 Idle
 ----

@@ -54,7 +54,7 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``.
 
-Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, its two synchronizer flops and the extra register behind them. A reset of one domain alone therefore clears both halves before any toggle edge can cross, and it can never be taken for an acknowledge or for a new request. Each synchronized toggle also passes one more register than the synchronized reset, so that on release the reset is seen first even if both arrive in the same cycle. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, the synchronizer flops that receive the other side's toggle, and the register that remembers the last toggle seen. A reset of one domain alone therefore clears both halves at the same moment. A toggle change needs two edges of the receiving clock to pass its synchronizer, while the clear needs none, so a reset can never be taken for an acknowledge or for a new request. On release both toggles and everything that compares them are 0 in both domains. The ``pclk`` half also watches a synchronized copy of the ``clk`` reset: a transfer that is waiting when it falls ends with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. What each reset does at the ports is listed in the interface note (*Resets*).
 
 **Minimum reset length.** Each reset must be held low for at least 4 ``pclk`` cycles (80 ns, nearly 10 ``clk`` cycles). Assertion acts at once through the asynchronous clears, so the length is set by release: the other domain's synchronizer must see the reset in at least one of its own edges so that a pending APB transfer is answered with ``apb_pslverr``. Two ``pclk`` edges would be enough; we ask for four to leave margin for the synchronizer's settling and for a tester's edge placement.
 
@@ -109,7 +109,7 @@ CCDF update
 
 Bins 0 to 511 live in the first 2P SRAM and bins 512 to 1023 in the second; bit 9 of the bin selects the SRAM. The bin of slot n is read on port A in cycle t. The SRAM samples the address at the end of cycle t, and its data (6.62 ns clock-to-output at the slow corner) is registered with no logic in front at the end of t+1. In t+2 the count is incremented and written on port B, so it is stored at the end of t+2.
 
-When slot n reads, slots n-1 and n-2 are still in flight, and the write of n-2 lands on the same edge as the read of n. The SRAM returns the old word then, so the read of n compares its bin with both in-flight bins and takes the forwarded count instead of the SRAM's, n-1 first. The loop from the registered count through the 10-bit compare, the forwarding mux and the 32-bit saturating increment back to write data is one cycle. Counts saturate at 2^32-1. A bin in the other SRAM never matches, since the compare covers all 10 bits.
+When slot n reads, slots n-1 and n-2 are still in flight, and the write of n-2 lands on the same edge as the read of n. The SRAM returns the old word then, so the read of n compares its bin with both in-flight bins and takes the forwarded count instead of the SRAM's, n-1 first. The 10-bit bin compares are made one stage early and registered, so the one-cycle loop is only the forwarding mux and the 32-bit saturating increment, from the registered count back to the write data at port B. Counts saturate at 2^32-1. A bin in the other SRAM never matches, since the compare covers all 10 bits.
 
 Pulses
 ------
@@ -120,7 +120,7 @@ Pulses
 
 **Densest case.** Qualified pulses start at least 16 slots apart and last at least 8, so their ends can be 9 slots apart (lengths 15 then 8), and n ends take no fewer than 16(n-2)+9 slots for n of 2 or more. The fit engine holds a pulse for exactly 16 slots. Suppose a non-qualified pulse has just entered the engine when a run of qualified pulses starts. Pulse k of the run then enters the engine no later than 16k slots after the first end, while pulse k+1 ends no earlier than 16(k-1)+9 slots after it. So at any end at most two qualified pulses wait, and the two-entry queue never overflows. This is why a non-qualified pulse may enter the engine only when the engine is free and the queue is empty. Without the qualification, noise pulses 9 slots apart would fill the queue and push out a qualified pulse (design review R1).
 
-**Fit engine.** The detector accumulates, per pulse, the sample count, S0 = sum of codes and S1 = sum of index times code over the first 4,095 samples, the peak over all samples, and the pulse's age in cycles. At the pulse's end these are captured into the queue. The engine computes ``top`` (a rounded mean), ``droop`` (the fall of the least-squares line across the pulse), ``overshoot`` and ``width`` as the interface note defines them, with two sequential dividers side by side. The limit of 4,095 samples keeps the droop numerator at 38 bits and the divider to 12 quotient bits.
+**Fit engine.** The detector accumulates, per pulse, the sample count, S0 = sum of codes over the first 4,095 samples, the droop numerator (Nf-1) S0 - 2 S1 (one 12 x 10 product a sample, added a slot later so that the threshold compare is not in front of the accumulator), the divisor Nf (Nf+1) built up as samples arrive, the peak over all samples, and the pulse's age in cycles. At the pulse's end these are captured into the queue. The engine computes ``top`` (a rounded mean), ``droop`` (the fall of the least-squares line across the pulse), ``overshoot`` and ``width`` as the interface note defines them, with two non-restoring dividers side by side: two preparation steps, twelve divider steps and an output step, so the engine is free in its sixteenth cycle. The limit of 4,095 samples keeps the droop numerator at 38 bits and the divider to 12 quotient bits. A pulse that goes straight into the engine gives ``pulse_valid`` 25 cycles after its end slot was at the partition's pins.
 
 **Pulse histograms.** After the fit, a sequencer adds one count to each of the four histograms (top, droop, overshoot, width, 64 bins each) in the 1P 256x32 SRAM, word ``{h, bin}``. Each read-modify-write reads in one cycle, registers the data at the SRAM pins in the next and writes in the one after, and the four are interleaved as R0 R1 W0 W1 R2 R3 W2 W3, eight cycles a pulse. The engine issues at most one pulse every 16 cycles and the four words of one pulse are in different histograms, so no forwarding is needed.
 
