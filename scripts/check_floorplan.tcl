@@ -1,0 +1,412 @@
+# FLOORPLAN_DB=build/LEVEL/6_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# Exits 1 on a failed item and 2 when the database or the flow's settings can't be read.
+
+set failures 0
+
+proc result {passed item text} {
+  global failures
+  if {$passed} {
+    puts [format "PASS  %-22s %s" $item $text]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $text]
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_text {box} {
+  return [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Clearance of two boxes in um, as a rectangular halo counts it.
+proc clearance {a b} {
+  set dx [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+  set dy [expr {max(0, [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+  return [um [expr {max($dx, $dy)}]]
+}
+
+proc is_buffer {master} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]
+}
+
+proc is_supply {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
+}
+
+proc routing_level {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# Which die edge a port's pins touch: west, east, south, north or none.
+proc port_side {bterm die} {
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} { lappend sides west }
+      if {[$box xMax] >= [$die xMax]} { lappend sides east }
+      if {[$box yMin] <= [$die yMin]} { lappend sides south }
+      if {[$box yMax] >= [$die yMax]} { lappend sides north }
+    }
+  }
+  set sides [lsort -unique $sides]
+  return [expr {[llength $sides] == 1 ? $sides : "none"}]
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "none" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "none" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_buffer $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[$inst findITerm GATE] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return "none"
+    }
+  }
+  return "none"
+}
+
+# Chain elements on a net, through buffers and inverters: {flop INST}, {block ITERM} for a partition's scan_in pin,
+# or {port BTERM} for scan_out.
+proc chain_sinks {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 6} { return $found }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm]
+    } elseif {[is_buffer [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[chain_sinks [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {[catch {
+  # DATABASE AND SETTINGS
+  if {![info exists ::env(FLOORPLAN_DB)]} { error "FLOORPLAN_DB names no database" }
+  read_db $::env(FLOORPLAN_DB)
+  set block [ord::get_db_block]
+  set level [$block getName]
+  set root [file dirname [file dirname [file normalize [info script]]]]
+  set settings [interp create]
+  $settings eval [list source [file join $root flow $level settings.tcl]]
+  puts "Floorplan check of $level on $::env(FLOORPLAN_DB)"
+
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+  set macros {}
+  set srams {}
+  set partitions {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macros $inst
+      if {[string match RM_IHPSG13_* [$master getName]]} { lappend srams $inst }
+      if {[$master getName] eq "ppm_channel"} { lappend partitions $inst }
+    } elseif {[$master isCore]} {
+      lappend cells $inst
+    }
+  }
+  set signal_ports {}
+  set supply_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[is_supply [$bterm getNet]]} { lappend supply_ports $bterm } else { lappend signal_ports $bterm }
+  }
+
+  # UTILIZATION
+  # Standard cells without fill, taps and clock tree, plus macros, over the core. The outline is sized from the
+  # synthesized area with an allowance for repair, so the placed figure may sit up to two points off the target
+  # until the outline is frozen.
+  if {$level eq "ppm_channel"} {
+    set target 52.0
+    set tolerance 2.0
+    set setting [expr {100.0 * [$settings eval {set utilization}]}]
+    result [expr {abs($setting - $target) < 0.05}] utilization_setting [format "%.1f%% (wants %.0f%%)" $setting $target]
+    set cell_area 0.0
+    set left_out 0
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set clock_tree 0
+      if {[is_buffer $master]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_tree 1 }
+        }
+      }
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || $clock_tree} {
+        incr left_out
+        continue
+      }
+      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set macro_area 0.0
+    foreach inst $macros {
+      set master [$inst getMaster]
+      set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    result [expr {abs($utilization - $target) <= $tolerance}] utilization \
+      [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %d fill, tap or clock cells left out; target %.0f%% +- %.0f)" \
+         $utilization $cell_area $macro_area $core_area $left_out $target $tolerance]
+  }
+
+  # SRAM KEEP-OUTS
+  # No row within the halo of any SRAM. Only rows are measured, because cells stray from them before legalization,
+  # and the legality of the final placement is judged at sign-off.
+  set halo [$settings eval {set macro_halo}]
+  result [expr {$halo > 0 && [llength $srams] > 0}] halo_setting "macro_halo $halo um, [llength $srams] SRAMs"
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set nearest 1e9
+    foreach row [$block getRows] {
+      set nearest [expr {min($nearest, [clearance [$row getBBox] $box])}]
+    }
+    result [expr {$nearest >= $halo - 0.005}] keepout \
+      [format "%s: nearest row %.2f um away (at least %.2f)" [$sram getName] $nearest $halo]
+  }
+
+  # PIN SIDES
+  if {$level eq "ppm_channel"} {
+    # Every signal pin in one window at the west end of the north edge.
+    set west 1e9
+    set east -1e9
+    set off_edge {}
+    foreach bterm $signal_ports {
+      if {[port_side $bterm $die] ne "north"} { lappend off_edge [$bterm getName] }
+      set box [$bterm getBBox]
+      set west [expr {min($west, [um [$box xMin]] - [um [$die xMin]])}]
+      set east [expr {max($east, [um [$box xMax]] - [um [$die xMin]])}]
+    }
+    result [expr {[llength $off_edge] == 0}] pin_edge \
+      "[llength $signal_ports] signal pins, [llength $off_edge] off the north edge [lrange $off_edge 0 4]"
+    result [expr {$west <= 50.0 && $east <= $die_width / 4.0}] pin_window \
+      [format "%.1f to %.1f um from the west end (starts within 50 um, ends within the west quarter, %.1f um)" \
+         $west $east [expr {$die_width / 4.0}]]
+  } else {
+    set wrong {}
+    foreach bterm $signal_ports {
+      set name [$bterm getName]
+      if {[regexp {^(sample_|trigger)} $name]} {
+        set want west
+      } elseif {[regexp {^(trace_|desc_)} $name]} {
+        set want east
+      } else {
+        set want north
+      }
+      set side [port_side $bterm $die]
+      if {$side ne $want} { lappend wrong "$name ($side, wants $want)" }
+    }
+    result [expr {[llength $wrong] == 0}] pin_sides \
+      "[llength $signal_ports] signal pins, [llength $wrong] on a wrong side [lrange $wrong 0 4]"
+  }
+
+  # MACRO ORIENTATIONS
+  set placed {}
+  if {$level eq "ppm_channel"} {
+    # Lower 2P SRAM mirrored and upper one upright, facing each other; the 1P SRAM mirrored, pins to the logic.
+    set ccdf {}
+    foreach sram $srams {
+      if {[string match *_2P_* [[$sram getMaster] getName]]} {
+        lappend ccdf [list [[$sram getBBox] yMin] $sram]
+      } else {
+        lappend placed [list $sram MX]
+      }
+    }
+    foreach entry [lsort -integer -index 0 $ccdf] want {MX R0} {
+      lappend placed [list [lindex $entry 1] $want]
+    }
+    set expected 3
+  } else {
+    # South row upright with the pin edge north, north row mirrored with the pin edge south.
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach partition $partitions {
+      set box [$partition getBBox]
+      lappend placed [list $partition [expr {([$box yMin] + [$box yMax]) / 2 < $middle ? "R0" : "MX"}]]
+    }
+    set expected 4
+  }
+  set wrong {}
+  foreach entry $placed {
+    lassign $entry inst want
+    if {$inst eq "" || $want eq ""} {
+      lappend wrong "unexpected macro count"
+    } elseif {[$inst getOrient] ne $want} {
+      lappend wrong "[$inst getName] [$inst getOrient] (wants $want)"
+    }
+  }
+  result [expr {[llength $wrong] == 0 && [llength $placed] == $expected}] orientation \
+    "[llength $placed] of $expected macros; [expr {[llength $wrong] ? [join $wrong {, }] : {all as planned}}]"
+
+  # SCAN CHAINS
+  # Each chain runs from scan_in[i] to scan_out[i] through flops of one clock, a partition counting as its own two
+  # chains in series. Every scan flop of this level lies on exactly one chain.
+  set scan_flops {}
+  foreach inst $cells {
+    if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
+  }
+  set chains 0
+  set chain_text {}
+  set chain_faults {}
+  foreach bterm $signal_ports {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    incr chains
+    set clocks {}
+    set length 0
+    set segments 0
+    set net [$bterm getNet]
+    set end ""
+    for {set step 0} {$step < 200000} {incr step} {
+      set sinks [chain_sinks $net 0]
+      if {[llength $sinks] != 1} {
+        set end "[llength $sinks] chain sinks after $length flops"
+        break
+      }
+      lassign [lindex $sinks 0] kind object
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      } elseif {$kind eq "flop"} {
+        set name [$object getName]
+        if {[dict get $scan_flops $name]} {
+          set end "$name reached twice"
+          break
+        }
+        dict set scan_flops $name 1
+        incr length
+        lappend clocks [clock_source [$object findITerm CLK]]
+        set net [[$object findITerm Q] getNet]
+      } else {
+        set inst [$object getInst]
+        set out_pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
+        lappend clocks [clock_source [$inst findITerm clk]]
+        incr segments
+        set net [[$inst findITerm $out_pin] getNet]
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    lappend chain_text "$index: $length flops[expr {$segments ? " and $segments partition chains" : ""}] on [join $clocks /]"
+    if {$end ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at $end" }
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk pclk}} { lappend chain_faults "chain $index on clocks {$clocks}" }
+  }
+  set expected [expr {$level eq "ppm_channel" ? 2 : 6}]
+  set unstitched [llength [lsearch -all [dict values $scan_flops] 0]]
+  if {[dict size $scan_flops] == 0} { lappend chain_faults "no scan flops" }
+  if {$unstitched} { lappend chain_faults "$unstitched scan flops on no chain" }
+  result [expr {$chains == $expected && [llength $chain_faults] == 0}] scan_chains \
+    "$chains chains (wants $expected) over [dict size $scan_flops] scan flops; [join $chain_text {, }][expr {[llength $chain_faults] ? "; [join $chain_faults {; }]" : ""}]"
+
+  # ROUTING LAYERS
+  # Signal pins and the flow's pin layers no higher than Metal5.
+  set top_signal [routing_level Metal5]
+  set high {}
+  set pin_layers [lsort -unique [lsearch -all -inline -regexp [concat {*}[$settings eval {set pin_layers}]] {^(Top)?Metal[0-9]$}]]
+  if {![llength $pin_layers]} { error "the flow's settings give no pin layers" }
+  foreach layer $pin_layers {
+    if {[routing_level $layer] > $top_signal} { lappend high "setting $layer" }
+  }
+  foreach bterm $signal_ports {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_signal} { lappend high "[$bterm getName] [[$box getTechLayer] getName]" }
+      }
+    }
+  }
+  result [expr {[llength $high] == 0}] signal_layers \
+    "pin layers {$pin_layers}, [llength $high] pins or settings above Metal5 [lrange $high 0 4]"
+
+  if {$level eq "ppm_channel"} {
+    # Supply pins on TopMetal1 only, for the top's TopMetal2 straps to land on.
+    set layers {}
+    foreach bterm $supply_ports {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { dict incr layers [[$box getTechLayer] getName] }
+      }
+    }
+    result [expr {[dict size $layers] == 1 && [dict exists $layers TopMetal1]}] supply_pins \
+      "[llength $supply_ports] supply ports, pin shapes by layer: $layers"
+    set allowed {Metal1 Metal5 TopMetal1}
+  } else {
+    set allowed {Metal1 TopMetal1 TopMetal2}
+  }
+
+  # Grid shapes by layer. At the top, Metal5 may carry only via landing pads (no side over 10 um), so that it stays
+  # free for signals over the descriptor SRAMs.
+  set layers {}
+  set stray {}
+  foreach net [$block getNets] {
+    if {![is_supply $net]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        dict incr layers $layer
+        if {$layer in $allowed} continue
+        if {$level ne "ppm_channel" && $layer eq "Metal5" && [um [$box dx]] <= 10.0 && [um [$box dy]] <= 10.0} continue
+        lappend stray "[$net getName] $layer [box_text $box]"
+      }
+    }
+  }
+  result [expr {[dict size $layers] > 0 && [llength $stray] == 0}] grid_layers \
+    "shapes by layer: $layers; [llength $stray] outside {$allowed} [lrange $stray 0 2]"
+
+  # TOP OUTLINE
+  if {$level ne "ppm_channel"} {
+    set aspect [expr {$die_height / $die_width}]
+    result [expr {abs($aspect - 1.2) <= 0.005}] die_aspect [format "%.4f (%.1f x %.1f um, wants 1.2)" $aspect $die_width $die_height]
+
+    # Plain channels between the partition columns, at most 50 um wide.
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set widths {}
+    foreach west $partitions {
+      if {([[$west getBBox] xMin] + [[$west getBBox] xMax]) / 2 >= $middle} continue
+      foreach east $partitions {
+        if {([[$east getBBox] xMin] + [[$east getBBox] xMax]) / 2 < $middle} continue
+        if {[[$east getBBox] yMin] >= [[$west getBBox] yMax] || [[$west getBBox] yMin] >= [[$east getBBox] yMax]} continue
+        lappend widths [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+      }
+    }
+    set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : -1}]
+    set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : -1}]
+    result [expr {[llength $widths] == 2 && $widest <= 50.0 && $narrowest > 0}] channel_width \
+      "[llength $widths] channels between partition columns, [join $widths { and }] um (at most 50)"
+  }
+} message]} {
+  puts "FAIL  unreadable            $message"
+  exit 2
+}
+
+puts "$failures failed"
+exit [expr {$failures ? 1 : 0}]
