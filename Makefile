@@ -1,0 +1,148 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS  ?= 4
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+PLATFORM := ihp-sg13g2
+export QT_QPA_PLATFORM ?= offscreen
+SCRIPTS  := flow/scripts
+
+# LEVELS
+# The build folder, RTL, SDC and settings of a level can be overridden on the
+# command line for a scratch run (ppm_channel_DIR=build/flow_scratch/...).
+ppm_channel_DIR ?= build/ppm_channel
+ppm_channel_SDC ?= constraints/ppm_channel_func.sdc
+ppm_channel_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ppm_channel.json"))["files"]))')
+ppm_channel_CONSTRAINTS = $(ppm_channel_SDC) $(wildcard constraints/ppm_channel_budget.tcl) $(wildcard /opt/signoff/sdc.tcl)
+
+cygnus_ppm_DIR ?= build/cygnus_ppm
+cygnus_ppm_SDC ?= constraints/cygnus_ppm_func.sdc
+cygnus_ppm_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm.json"))["files"]))')
+cygnus_ppm_CONSTRAINTS = $(cygnus_ppm_SDC) $(wildcard /opt/signoff/sdc.tcl)
+
+# The top is floorplanned from the placed partition's abstract.
+ABSTRACT_DIR = $(ppm_channel_DIR)/abstract
+ABSTRACT     = $(ABSTRACT_DIR)/ppm_channel.lef $(ABSTRACT_DIR)/ppm_channel_slow.lib
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes: its scripts, its section
+# of the level's settings, the previous stage's output and the constraints it
+# reads. Contents and file names count, not folders, so a scratch folder with
+# copied stamps restarts where its inputs differ. The stamp file is rewritten
+# only when the hash differs, so its date moves only with content.
+# $(1) stamp, $(2) input files, $(3) settings file, $(4) settings sections
+define write_stamp
+	@mkdir -p $(dir $(1)) $(dir $(1))../logs $(dir $(1))../reports
+	@{ for file in $(2); do sha256sum < $$file; done; echo "$(notdir $(2))"; \
+	   awk -v want=" $(4) " '/^# [A-Z ]+$$/ { section = substr($$0, 3) } \
+	     index(want, " " section " ")' $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# STAGES
+# $(1) level
+define LEVEL_RULES
+$(1)_SETTINGS ?= flow/$(1)/settings.tcl
+$(1)_ORFS     := $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(1)/base
+$(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
+                 ABSTRACT_DIR=$(ABSTRACT_DIR)
+
+$$($(1)_DIR)/stamps/synth.sha: FORCE
+	$$(call write_stamp,$$@,flow/$(1)/config.mk $$($(1)_RTL),$$($(1)_SETTINGS),SYNTHESIS)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.sha
+	rm -rf $$($(1)_DIR)/orfs
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$$(abspath $$($(1)_DIR)/orfs) PROJECT_ROOT=$$(CURDIR) NUM_CORES=$$(THREADS) \
+	  PPM_RTL_FILES="$$($(1)_RTL)" PPM_SYNTH_SDC=$$(abspath $$($(1)_SDC)) \
+	  $$(abspath $$($(1)_ORFS))/1_2_yosys.v > $$($(1)_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
+	cp $$($(1)_ORFS)/1_2_yosys.v $$@
+
+# The top's count links the partition's abstract.
+$$($(1)_DIR)/reports/synth_cells.rpt: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT))
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/synth_report.tcl 2>&1 | tee $$($(1)_DIR)/logs/1_synth_report.log
+
+$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT)) FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/floorplan.tcl $$(SCRIPTS)/pins.tcl,$$($(1)_SETTINGS),VIEWS FLOORPLAN PINS)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/floorplan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_floorplan.log
+
+$$($(1)_DIR)/stamps/macros.sha: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/macros.tcl,$$($(1)_SETTINGS),VIEWS MACROS)
+
+$$($(1)_DIR)/3_macros.odb: $$($(1)_DIR)/stamps/macros.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/macros.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_macros.log
+
+$$($(1)_DIR)/stamps/pdn.sha: $$($(1)_DIR)/3_macros.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/pdn.tcl,$$($(1)_SETTINGS),VIEWS POWER)
+
+$$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/stamps/pdn.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_pdn.log
+
+$$($(1)_DIR)/stamps/gpl.sha: $$($(1)_DIR)/4_pdn.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/gpl.tcl $$(SCRIPTS)/scan.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL PLACEMENT SCAN)
+
+$$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/stamps/gpl.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/gpl.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_gpl.log
+
+$$($(1)_DIR)/stamps/place.sha: $$($(1)_DIR)/5_gpl.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/place.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
+
+$$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/stamps/place.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_place.log
+
+$$($(1)_DIR)/stamps/report.sha: $$($(1)_DIR)/6_place.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/report.tcl,$$($(1)_SETTINGS),VIEWS REPORT)
+
+$$($(1)_DIR)/reports/6_place.rpt: $$($(1)_DIR)/stamps/report.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/report.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_report.log
+
+.PHONY: synth-$(1) floorplan-$(1) macros-$(1) pdn-$(1) gpl-$(1) place-$(1) clean-$(1)
+synth-$(1):     $$($(1)_DIR)/reports/synth_cells.rpt
+	@cat $$<
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+macros-$(1):    $$($(1)_DIR)/3_macros.odb
+pdn-$(1):       $$($(1)_DIR)/4_pdn.odb
+gpl-$(1):       $$($(1)_DIR)/5_gpl.odb
+place-$(1):     $$($(1)_DIR)/reports/6_place.rpt
+	@grep -A12 '^SUMMARY' $$<
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(eval $(call LEVEL_RULES,ppm_channel))
+$(eval $(call LEVEL_RULES,cygnus_ppm))
+
+# PARTITION ABSTRACT
+# One session for each corner, so that no view takes another corner's delays.
+$(ppm_channel_DIR)/stamps/abstract.sha: $(ppm_channel_DIR)/6_place.odb FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(ppm_channel_CONSTRAINTS) $(SCRIPTS)/setup.tcl $(SCRIPTS)/abstract.tcl,$(ppm_channel_SETTINGS),VIEWS ABSTRACT)
+
+$(ABSTRACT) &: $(ppm_channel_DIR)/stamps/abstract.sha
+	mkdir -p $(ABSTRACT_DIR)
+	for corner in slow typ fast; do \
+	  $(ppm_channel_ENV) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 \
+	    | tee $(ppm_channel_DIR)/logs/7_abstract_$$corner.log; \
+	done
+
+.PHONY: abstract-ppm_channel
+abstract-ppm_channel: $(ABSTRACT)
+
+# CI GATE
+# Flow of the partition through global placement, then the gates on its
+# database: unconstrained endpoints, constraints that match nothing, illegal
+# macros and unconnected supplies.
+.PHONY: ci-place
+ci-place: $(ppm_channel_DIR)/5_gpl.odb
+	$(ppm_channel_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/ci_gates.log
+
+.PHONY: all
+all: place-ppm_channel abstract-ppm_channel place-cygnus_ppm
