@@ -145,7 +145,33 @@ A transfer starts on ``apb_psel`` while the bridge is idle, whether ``apb_penabl
 Size and FIR_TAPS
 -----------------
 
-``FIR_TAPS`` is set from the first full synthesis to the value that brings the partition nearest 17,000 cells. The counts and the choice are recorded here and in the run table once that synthesis has run.
+``FIR_TAPS`` is set from the first full synthesis to the value that brings the partition nearest 17,000 cells. The partition was synthesized by the project's flow (ORFS synthesis, IHP SG13G2, slow corner) at three settings (run s01 in the run table). Cells are counted without the buffers that ABC inserts, which the flow removes; the count with them is given too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIR_TAPS``
+     - Cells
+     - With ABC buffers
+     - Flip-flops
+     - Cell area (um2)
+   * - 4
+     - 17,150
+     - 18,431
+     - 1,636
+     - 222,852
+   * - 6
+     - 20,984
+     - 22,496
+     - 1,833
+     - 268,571
+   * - 8
+     - 24,822
+     - 30,944
+     - 1,840
+     - 312,472
+
+``FIR_TAPS`` is therefore 4. Each tap costs about 1,900 cells, most of them in the two half-width products. The top's own logic is 6,488 cells (6,938 with ABC buffers), well under its estimate of 11,000. Nothing was added to reach the estimate: the top holds only the units of the plan, and its registers, merge and FIFO control are simply smaller than estimated. The whole design is then about 4 x 17,150 + 6,488 = 75,100 cells before scan, clock tree and repair, against the 79,000 of the statement of work.
 
 Floorplan
 ---------
