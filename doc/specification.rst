@@ -52,7 +52,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 
 Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fast corners. Uncertainty is 250 ps for setup and 50 ps for hold in every mode.
 
-**Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``.
+**Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
 Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, the synchronizer flops that receive the other side's toggle, and the register that remembers the last toggle seen. A reset of one domain alone therefore clears both halves at the same moment. A toggle change needs two edges of the receiving clock to pass its synchronizer, while the clear needs none, so a reset can never be taken for an acknowledge or for a new request. On release both toggles and everything that compares them are 0 in both domains. The ``pclk`` half also watches a synchronized copy of the ``clk`` reset: a transfer that is waiting when it falls ends with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. What each reset does at the ports is listed in the interface note (*Resets*).
 
