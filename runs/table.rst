@@ -1,0 +1,68 @@
+Run table
+=========
+
+Each row is one run of the flow that decided something. Slack is the worst setup slack at slow_1p08V_125C with 5% OCV and 250 ps uncertainty; with ideal clocks until the clock tree is built. Hold, overflow and DRC are given once the run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - s01
+     - ppm_channel
+     - synthesis, FIR_TAPS 4, 6, 8
+     -
+     -
+     -
+     -
+     -
+     - 17,150 / 20,984 / 24,822 cells
+     - ``s01_fir_taps.rst``
+   * - p01
+     - ppm_channel
+     - placement, FIR_TAPS 6
+     - +0.069
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,177 x 1,108 um, 52.5%
+     - ``p02_partition_place.rst``
+   * - t01
+     - cygnus_ppm
+     - placement, on p01's abstract
+     - +0.803
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,404 x 2,884 um
+     - ``t02_top_place.rst``
+   * - p02
+     - ppm_channel
+     - placement, FIR_TAPS 4
+     - +0.044
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,132 x 1,066 um, 52.4%
+     - ``p02_partition_place.rst``
+   * - t02
+     - cygnus_ppm
+     - placement, on p02's abstract
+     - +0.583
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,315 x 2,778 um
+     - ``t02_top_place.rst``

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# The project's test command: the checks that run at every landing.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+JOBS="${CI_JOBS:-4}"
+PARTITION_DIR="${ppm_channel_DIR:-build/ppm_channel}"
+TOP_DIR="${cygnus_ppm_DIR:-build/cygnus_ppm}"
+OUT=build/ci
+mkdir -p "$OUT/logs"
+
+# STEPS
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log="$OUT/logs/$name.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+  grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' "$log" | tail -n 20 || true
+}
+
+step signoff_ppm_channel \
+  signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench --out "$OUT/ppm_channel"
+step signoff_cygnus_ppm \
+  signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm"
+step xprop scripts/run_xprop.sh
+step ci_place make ci-place THREADS="$JOBS"
+
+# The top's early run reads the partition's Liberty from its abstract, so that paths through the partition's pins are
+# judged; without the abstract it still runs, with the partition as a black box.
+step abstract_ppm_channel make abstract-ppm_channel THREADS="$JOBS"
+step synth_cygnus_ppm make synth-cygnus_ppm THREADS="$JOBS"
+
+step early_ppm_channel \
+  signoff run signoff/ppm_channel.toml -j "$JOBS" --early "$PARTITION_DIR/5_gpl.odb" --out "$OUT/ppm_channel.early"
+step early_cygnus_ppm \
+  signoff run signoff/cygnus_ppm.toml -j "$JOBS" -D channel_views="$PARTITION_DIR/abstract" \
+    --early "$TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm.early"
+step floorplan_ppm_channel \
+  env FLOORPLAN_DB="$PARTITION_DIR/5_gpl.odb" openroad -no_init -no_splash -threads "$JOBS" -exit scripts/check_floorplan.tcl
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
