@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - Histogram readout right after a stop collides with the last pulse-histogram writes on the single port, or misses the last pulses.
      - high
      - ``chan_idle`` per channel; readout and clear only while all channels are idle and no acquisition runs, else ``apb_pslverr``.
-     - ``+test=review``: stop with pulses queued and one open, then back-to-back reads
+     - ``+test=review``: stop with one pulse fitting, one queued and one open, then back-to-back reads (two queued pulses cannot occur under the qualification rule)
    * - R3
      - A clear followed at once by a start zeroes a bin that the first gated sample already counted, and both want port B.
      - medium

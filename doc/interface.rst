@@ -371,7 +371,7 @@ Top registers (``apb_paddr[15]`` = 0):
    * - 0x0004
      - ``STATUS``
      - R
-     - 0
+     - 0x40
      - Bit 0 acquisition running, bits 4:1 ``chan_idle`` of channels 0 to 3, bit 5 gate open, bit 6 descriptor FIFO empty, bit 7 descriptor FIFO full
    * - 0x0008
      - ``GATE_DELAY``
@@ -456,7 +456,7 @@ Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the chan
    * - 0x010
      - ``CHAN_STATUS``
      - R
-     - 0
+     - 0x2 during the sweep after reset, then 0x1
      - Bit 0 idle, bit 1 clear running (the 512 sweep cycles), bit 2 pulse open
    * - 0x011
      - ``GATED_SAMPLES``
