@@ -4,7 +4,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-JOBS="${CI_JOBS:-4}"
+JOBS="${CI_JOBS:-8}"
 PARTITION_DIR="${ppm_channel_DIR:-build/ppm_channel}"
 TOP_DIR="${cygnus_ppm_DIR:-build/cygnus_ppm}"
 OUT=build/ci
@@ -32,9 +32,9 @@ step() {
 }
 
 step signoff_ppm_channel \
-  signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench --out "$OUT/ppm_channel"
+  signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,mutants --out "$OUT/ppm_channel"
 step signoff_cygnus_ppm \
-  signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm"
+  signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench,mutants --out "$OUT/cygnus_ppm"
 step xprop scripts/run_xprop.sh
 step ci_place make ci-place THREADS="$JOBS"
 
