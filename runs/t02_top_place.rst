@@ -36,4 +36,4 @@ The worst path of t02 starts at ``desc_ready``, whose 4.2 ns input delay leaves 
 
 Paths inside the partitions are not part of this figure: the top is timed with the partition's Liberty view, which has only its port arcs. Not run: clock tree, hold, routing, flat timing.
 
-The picture ``cygnus_ppm_place.png`` is from t02.
+The picture in the README is now that of t03, the routed top.

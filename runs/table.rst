@@ -66,3 +66,33 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - not run
      - 2,315 x 2,778 um
      - ``t02_top_place.rst``
+   * - p03
+     - ppm_channel
+     - routed, GDS
+     - -0.193
+     - -0.193
+     - met
+     - 0
+     - 0 (router)
+     - 1,132 x 1,066 um
+     - ``p03_t03_route.rst``
+   * - t03
+     - cygnus_ppm
+     - routed, GDS, on p03's abstract
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 2,315 x 2,778 um
+     - ``p03_t03_route.rst``
+   * - so01
+     - ppm_channel
+     - sign-off, every check
+     - met at sign-off
+     -
+     - met
+     -
+     - 4 rules (KLayout)
+     -
+     - ``so01_partition_signoff.rst``
