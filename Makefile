@@ -22,9 +22,17 @@ cygnus_ppm_SDC ?= constraints/cygnus_ppm_func.sdc
 cygnus_ppm_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm.json"))["files"]))')
 cygnus_ppm_CONSTRAINTS = $(cygnus_ppm_SDC) $(wildcard /opt/signoff/sdc.tcl)
 
-# The top is floorplanned from the placed partition's abstract.
-ABSTRACT_DIR = $(ppm_channel_DIR)/abstract
-ABSTRACT     = $(ABSTRACT_DIR)/ppm_channel.lef $(ABSTRACT_DIR)/ppm_channel_slow.lib
+# The top is floorplanned from the routed partition's abstract. CI can write
+# it from the placed partition instead (ABSTRACT_STAGE=6_place), which is
+# quicker and good enough for the early checks.
+ABSTRACT_DIR   = $(ppm_channel_DIR)/abstract
+ABSTRACT       = $(ABSTRACT_DIR)/ppm_channel.lef $(ABSTRACT_DIR)/ppm_channel_slow.lib \
+                 $(ABSTRACT_DIR)/ppm_channel_typ.lib $(ABSTRACT_DIR)/ppm_channel_fast.lib
+ABSTRACT_STAGE ?= final
+
+# KIT VIEWS FOR THE STREAM
+KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes: its scripts, its section
@@ -51,6 +59,15 @@ $(1)_SETTINGS ?= flow/$(1)/settings.tcl
 $(1)_ORFS     := $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(1)/base
 $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
                  ABSTRACT_DIR=$(ABSTRACT_DIR)
+$(1)_MACROS   := $$(shell sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
+$(1)_BLOCKS   := $$(shell sed -n 's/^set block_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
+$(1)_LEFS      = $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $$(foreach m,$$($(1)_MACROS),$$(KIT)/sg13g2_sram/lef/$$(m).lef) \
+                 $$(foreach b,$$($(1)_BLOCKS),$$(ABSTRACT_DIR)/$$(b).lef)
+# A partition's own GDS comes first, so that it supplies the cells inside it.
+$(1)_GDS_IN    = $$(foreach b,$$($(1)_BLOCKS),$$($$(b)_DIR)/final.gds) \
+                 $$(foreach m,$$($(1)_MACROS),$$(KIT)/sg13g2_sram/gds/$$(m).gds) \
+                 $$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $$($(1)_DIR)/stamps/synth.sha: FORCE
 	$$(call write_stamp,$$@,flow/$(1)/config.mk $$($(1)_RTL),$$($(1)_SETTINGS),SYNTHESIS)
@@ -105,6 +122,51 @@ $$($(1)_DIR)/stamps/report.sha: $$($(1)_DIR)/6_place.odb FORCE
 $$($(1)_DIR)/reports/6_place.rpt: $$($(1)_DIR)/stamps/report.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/report.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_report.log
 
+$$($(1)_DIR)/stamps/cts.sha: $$($(1)_DIR)/6_place.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/cts.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE)
+
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/7_cts.log
+
+$$($(1)_DIR)/stamps/grt.sha: $$($(1)_DIR)/7_cts.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/grt.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE GLOBAL ROUTE)
+
+$$($(1)_DIR)/8_grt.odb: $$($(1)_DIR)/stamps/grt.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/grt.tcl 2>&1 | tee $$($(1)_DIR)/logs/8_grt.log
+
+$$($(1)_DIR)/stamps/route.sha: $$($(1)_DIR)/8_grt.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/route.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL ROUTE DETAILED ROUTE)
+
+$$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/stamps/route.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/route.tcl 2>&1 | tee $$($(1)_DIR)/logs/9_route.log
+
+$$($(1)_DIR)/stamps/final.sha: $$($(1)_DIR)/9_route.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/final.tcl,$$($(1)_SETTINGS),VIEWS FILL REPORT)
+
+# Fill, the final database, netlist, DEF and parasitics, and the pictures.
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final.sha
+	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/10_final.log
+
+$$($(1)_DIR)/stamps/gds.sha: $$($(1)_DIR)/final.odb $$($(1)_GDS_IN) FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/final.def $$($(1)_LEFS) $$(SCRIPTS)/stream.py,$$($(1)_SETTINGS),VIEWS)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds.sha
+	klayout -b -r $$(SCRIPTS)/stream.py -rd design=$(1) -rd def_file=$$($(1)_DIR)/final.def \
+	  -rd lef_files="$$($(1)_LEFS)" -rd gds_files="$$($(1)_GDS_IN)" -rd out_file=$$(@:.gds=_partial.gds) \
+	  2>&1 | tee $$($(1)_DIR)/logs/11_stream.log
+	mv $$(@:.gds=_partial.gds) $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1):   $$($(1)_DIR)/7_cts.odb
+	@cat $$($(1)_DIR)/reports/7_cts.rpt
+grt-$(1):   $$($(1)_DIR)/8_grt.odb
+	@cat $$($(1)_DIR)/reports/8_grt.rpt
+route-$(1): $$($(1)_DIR)/9_route.odb
+	@cat $$($(1)_DIR)/reports/9_route.rpt
+final-$(1): $$($(1)_DIR)/final.odb
+	@grep -B1 -A20 '^SUMMARY' $$($(1)_DIR)/reports/final.rpt | head -20
+gds-$(1):   $$($(1)_DIR)/final.gds
+
 .PHONY: synth-$(1) floorplan-$(1) macros-$(1) pdn-$(1) gpl-$(1) place-$(1) clean-$(1)
 synth-$(1):     $$($(1)_DIR)/reports/synth_cells.rpt
 	@cat $$<
@@ -123,14 +185,14 @@ $(eval $(call LEVEL_RULES,cygnus_ppm))
 
 # PARTITION ABSTRACT
 # One session for each corner, so that no view takes another corner's delays.
-$(ppm_channel_DIR)/stamps/abstract.sha: $(ppm_channel_DIR)/6_place.odb FORCE
+$(ppm_channel_DIR)/stamps/abstract.sha: $(ppm_channel_DIR)/$(ABSTRACT_STAGE).odb FORCE
 	$(call write_stamp,$@,$(filter-out FORCE,$^) $(ppm_channel_CONSTRAINTS) $(SCRIPTS)/setup.tcl $(SCRIPTS)/abstract.tcl,$(ppm_channel_SETTINGS),VIEWS ABSTRACT)
 
 $(ABSTRACT) &: $(ppm_channel_DIR)/stamps/abstract.sha
 	mkdir -p $(ABSTRACT_DIR)
 	for corner in slow typ fast; do \
-	  $(ppm_channel_ENV) CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 \
-	    | tee $(ppm_channel_DIR)/logs/7_abstract_$$corner.log; \
+	  $(ppm_channel_ENV) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 \
+	    | tee $(ppm_channel_DIR)/logs/12_abstract_$$corner.log; \
 	done
 
 .PHONY: abstract-ppm_channel
@@ -145,4 +207,22 @@ ci-place: $(ppm_channel_DIR)/5_gpl.odb
 	$(ppm_channel_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/ci_gates.log
 
 .PHONY: all
-all: place-ppm_channel abstract-ppm_channel place-cygnus_ppm
+all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds-cygnus_ppm
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff
+signoff: all
+	@failed=0; \
+	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	run signoff run signoff/ppm_channel.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ppm_channel; \
+	run signoff run signoff/cygnus_ppm.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cygnus_ppm; \
+	run scripts/run_xprop.sh; \
+	for level in ppm_channel cygnus_ppm; do \
+	  run env FLOORPLAN_DB=build/$$level/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    scripts/check_floorplan.tcl; \
+	done; \
+	echo "signoff: $$failed step(s) failed"; \
+	test $$failed -eq 0
