@@ -40,8 +40,8 @@ step ci_place make ci-place THREADS="$JOBS"
 
 # The top's early run reads the partition's Liberty from its abstract, so that paths through the partition's pins are
 # judged; without the abstract it still runs, with the partition as a black box.
-step abstract_ppm_channel make abstract-ppm_channel THREADS="$JOBS"
-step synth_cygnus_ppm make synth-cygnus_ppm THREADS="$JOBS"
+step abstract_ppm_channel make abstract-ppm_channel THREADS="$JOBS" ABSTRACT_STAGE=6_place
+step synth_cygnus_ppm make synth-cygnus_ppm THREADS="$JOBS" ABSTRACT_STAGE=6_place
 
 step early_ppm_channel \
   signoff run signoff/ppm_channel.toml -j "$JOBS" --early "$PARTITION_DIR/5_gpl.odb" --out "$OUT/ppm_channel.early"
