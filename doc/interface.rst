@@ -123,7 +123,7 @@ Top-level ports
      - in, out
      - 6
      -
-     - Scan chains. ``scan_out`` follows the last register of each chain and has no meaning in functional use
+     - Scan chains. ``scan_out`` is 0 while ``scan_en`` is 0
 
 Channel partition ports
 -----------------------

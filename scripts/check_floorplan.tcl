@@ -29,7 +29,7 @@ proc clearance {a b} {
 }
 
 proc is_buffer {master} {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate)[0-9a-z]*_[0-9]+$} [$master getName]]
 }
 
 proc is_supply {net} {
@@ -83,6 +83,33 @@ proc clock_source {iterm} {
 
 # Chain elements on a net, through buffers and inverters: {flop INST}, {block ITERM} for a partition's scan_in pin,
 # or {port BTERM} for scan_out.
+# A gate that passes the chain to its scan out only while scan_en is high
+proc is_scan_gate {inst iterm} {
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} { return 0 }
+  foreach other [$inst getITerms] {
+    if {![$other isInputSignal] || [$other getMTerm] eq [$iterm getMTerm]} continue
+    return [from_scan_enable [$other getNet] 0]
+  }
+  return 0
+}
+
+# Whether a net is driven from the scan_en port, through repeaters only
+proc from_scan_enable {net depth} {
+  if {$net eq "NULL" || $depth > 16} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![is_buffer $master]} { return 0 }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal]} { return [from_scan_enable [$input getNet] [expr {$depth + 1}]] }
+    }
+  }
+  return 0
+}
+
 proc chain_sinks {net depth} {
   set found {}
   if {$net eq "NULL" || $depth > 6} { return $found }
@@ -99,7 +126,7 @@ proc chain_sinks {net depth} {
       lappend found [list flop $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list block $iterm]
-    } elseif {[is_buffer [$inst getMaster]]} {
+    } elseif {[is_buffer [$inst getMaster]] || [is_scan_gate $inst $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend found {*}[chain_sinks [$output getNet] [expr {$depth + 1}]]

@@ -17,6 +17,34 @@ proc is_repeater {master} {
   regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]
 }
 
+# The gate in front of each scan_out port passes the chain only while scan_en is
+# high; the shift simulation holds scan_en high, so it counts as a repeater.
+proc is_scan_gate {inst iterm} {
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} { return 0 }
+  foreach other [$inst getITerms] {
+    if {![$other isInputSignal] || [$other getMTerm] eq [$iterm getMTerm]} continue
+    return [from_scan_enable [$other getNet] 0]
+  }
+  return 0
+}
+
+# Whether a net is driven from the scan_en port, through repeaters only
+proc from_scan_enable {net depth} {
+  if {$net eq "NULL" || $depth > 16} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![is_repeater $master]} { return 0 }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal]} { return [from_scan_enable [$input getNet] [expr {$depth + 1}]] }
+    }
+  }
+  return 0
+}
+
 # Scan endpoints reached from a net: {flop INST inversions}, {block INST CHAIN
 # inversions} or {port INDEX inversions}.
 proc scan_sinks {net inversions depth} {
@@ -33,7 +61,7 @@ proc scan_sinks {net inversions depth} {
       lappend found [list flop $inst $inversions]
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
       lappend found [list block $inst $chain $inversions]
-    } elseif {[is_repeater $master]} {
+    } elseif {[is_repeater $master] || [is_scan_gate $inst $iterm]} {
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set more [expr {$inversions + [string match sg13g2_inv* [$master getName]]}]
