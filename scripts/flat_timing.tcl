@@ -66,7 +66,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 >
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 >> $::env(FLAT_REPORT).paths
 
 # CLOCK ARRIVAL BY LEVEL
-# Latency of every register clock pin, from the sign-off helper that the SDC
+# Latency of every register clock pin, from the sign-off procedure that the SDC
 # sources, grouped by level. SRAM clock pins are kept apart from the flops.
 proc stats {values} {
   set sum 0.0
