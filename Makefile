@@ -220,9 +220,14 @@ signoff: all
 	run signoff run signoff/ppm_channel.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ppm_channel; \
 	run signoff run signoff/cygnus_ppm.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cygnus_ppm; \
 	run scripts/run_xprop.sh; \
+	run scripts/scan_shift.sh $(ppm_channel_DIR)/final.odb $(cygnus_ppm_DIR)/final.odb; \
+	run scripts/flat_timing.sh; \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel/report.json \
+	  --top $(SIGNOFF_OUT)/cygnus_ppm/report.json; \
 	for level in ppm_channel cygnus_ppm; do \
 	  run env FLOORPLAN_DB=build/$$level/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    scripts/check_floorplan.tcl; \
+	  run scripts/check_tm2_spacing.py build/$$level/final.gds; \
 	done; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0
