@@ -135,6 +135,8 @@ Acquisition, drain, clear and readout
 
 Readout of the histograms and ``CLEAR`` are accepted only while all four channels are idle and no acquisition runs; otherwise they end with ``apb_pslverr`` at once rather than waiting (design review R2, R3). A clear sweeps every SRAM word through the write ports in 512 cycles, and ``START`` is refused while it runs. Readout uses port A of the CCDF SRAMs and the port of the pulse-histogram SRAM, which are free while the channel is idle.
 
+A channel answers a register request in exactly 4 cycles, built in three registered steps. The cycle after ``cfg_sel`` decodes the held address into one select per source, the next merges the register and counter sources, and the answer cycle adds the SRAM word, which arrives in the cycle before the answer. No path then runs from the address through the whole read multiplexer, whose inputs lie all over the partition (run p04 records the setup miss that this removed). Counters and status are sampled one cycle before ``cfg_ack``.
+
 Pulse descriptors are merged round-robin from the four input buffers into the FIFO. Each descriptor is written as one entry of 128 bits, one half in each 512x64 SRAM. Writes have priority on the single ports, and the drain reads an entry in a free cycle and registers it at the SRAM pins, then sends it as two beats. ``desc_ready`` arrives late in the cycle, so it only steers the enables of the small output stage, never an SRAM pin. At the densest pulse rate the port load is about 0.5. The first beat carries a start marker, so a receiver can discard an orphan beat left by a ``clk`` reset between the beats (design review R6).
 
 APB bridge
@@ -180,7 +182,39 @@ Floorplan
 
 **Utilization** is counted as OpenROAD reports it: standard-cell area (no fill, tap or clock-tree cells) plus macro area, over the core area. The partition outline is set for 52% after placement and scan insertion. Its first estimate is 17,000 cells of about 20 um2 (a scan flop is about 69 um2), 340,000 um2, plus the three SRAMs' 351,000 um2, which gives a core of about 1.33 mm2, about 1,190 x 1,120 um. The outline is fixed at RTL freeze from the synthesized area, and the project's floorplan check reports the figure at placement and on the final database.
 
-**Partition.** All signal pins sit in one window at the west end of the pin edge, which is the north edge when the partition is placed R0. The two 2P SRAMs face each other in the south-east corner, the lower one MX and the upper one R0, with the CCDF update in a channel of about 100 um between their pin edges. The 1P 256x32 sits above them, MX, with its pins facing the logic. The FIR, the input and output registers and the channel registers sit at the pin window, and the pulse detector between it and the pulse-histogram SRAM.
+**Outline at RTL freeze.** The RTL is frozen at the channel readout change (run p04). The outline then follows from the frozen synthesis as below, and stands in the partition's settings as a fixed core size, so later netlists no longer move it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Cells of the scan netlist
+     - 253,780 um2
+     - frozen synthesis, ABC buffers removed, scan flops swapped in
+   * - Placement growth
+     - 1.03
+     - repair buffers and resizing at placement (runs p02, p03)
+   * - Macros
+     - 350,789 um2
+     - two 2P 512x32 and one 1P 256x32
+   * - Core area
+     - 1,177,270 um2
+     - (253,780 x 1.03 + 350,789) / 0.52
+   * - Core
+     - 1,119.36 x 1,054.62 um
+     - width from the aspect 0.94 on the 0.48 um site grid, height in whole 3.78 um rows (279)
+   * - Partition die
+     - 1,134.72 x 1,069.74 um
+     - core plus two rows (7.56 um) north and south and 7.68 um east and west
+   * - Top die
+     - 2,319.36 x 2,782.08 um
+     - 2 x 1,134.72 + 49.92 um channel wide, 1.2 times that tall in whole rows (736)
+
+The synthesized netlist gives 51.2% on this core. Placement adds its repair, and the floorplan check reads the placed and final figures against 52%.
+
+**Partition.** All signal pins sit in one window at the west end of the pin edge, which is the north edge when the partition is placed R0. The two 2P SRAMs face each other on the south edge, the lower one MX and the upper one R0, with the CCDF update in a channel of about 100 um between their pin edges. The pair is centred, so the channel is open at both ends. With the pair in the south-east corner the channel was open only to the west, and global routing overflowed where read-data and clock nets from the channel to the logic north of the SRAMs were routed straight across the upper SRAM (run p04). The 1P 256x32 sits above the west end of the pair, MX, with its pins facing the logic, and leaves the ground east of it free down to the channel's east end. The FIR, the input and output registers and the channel registers sit at the pin window, and the pulse detector between it and the pulse-histogram SRAM.
 
 **Top.** The die is 1.2 tall per 1 wide. The partitions stand in two rows and two columns. The south partitions are placed R0 with the pin edge north and the north partitions MX with the pin edge south, so every partition faces the band between the rows through the same pin plan. The pin window is at the west end, so the west partitions receive samples within a few tens of microns of the west pins, and the east ones about 1.1 mm away.
 
