@@ -489,7 +489,7 @@ Unused bits of every register read 0. Other words are unmapped. Reads of ``PULSE
 Idle
 ----
 
-A channel is idle (``chan_idle`` = 1) when no gated slot is in its pipeline, no pulse is open, and its queue, fit engine, histogram sequencer and clear sweep are empty. After a ``STOP`` the channels become idle within about 80 cycles, and after ``CLEAR`` within 520. Readout and commands that need idle are refused, not delayed.
+A channel is idle (``chan_idle`` = 1) when no gated slot (a valid sample inside the gate, as under *CCDF*) is in its pipeline, no pulse is open, and its queue, fit engine, histogram sequencer and clear sweep are empty. After a ``STOP`` the channels become idle within about 80 cycles, and after ``CLEAR`` within 520. Readout and commands that need idle are refused, not delayed.
 
 Requests that meet
 ------------------
