@@ -32,9 +32,9 @@ step() {
 }
 
 step signoff_ppm_channel \
-  signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,mutants --out "$OUT/ppm_channel"
+  signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/ppm_channel"
 step signoff_cygnus_ppm \
-  signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench,mutants --out "$OUT/cygnus_ppm"
+  signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/cygnus_ppm"
 step xprop scripts/run_xprop.sh
 step ci_place make ci-place THREADS="$JOBS"
 

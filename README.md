@@ -30,7 +30,7 @@ The design is not signed off. Both levels are routed to GDS at 120 MHz (runs p03
 
 The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and which this repository neither contains nor replaces. The IHP SG13G2 kit must be under `PDK_ROOT`. Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the design off.
 
-- The test command is `scripts/test.sh`. It runs the testbench and the mutants through `signoff` on both levels, the four-state reset check, the partition's flow through global placement with its gates, the early constraint checks of both levels and the floorplan check. `.ci/run` installs what is missing and calls it.
+- The test command is `scripts/test.sh`. It runs the testbench, line and branch coverage (90% each) and the mutants through `signoff` on both levels, the four-state reset check, the partition's flow through global placement with its gates, the early constraint checks of both levels and the floorplan check. `.ci/run` installs what is missing and calls it.
 - `make all` takes both levels to GDS under `build/`; `make place-ppm_channel` and `make place-cygnus_ppm` stop after placement (about 3 minutes on 4 threads).
 - `make signoff` builds both levels to GDS and runs `signoff` on each, then the project's own checks. It takes hours and runs outside CI. After the sign-off runs it runs the project's own scripts: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check and the TopMetal2 spacing check. `make signoff` has not been run end to end yet.
 
