@@ -240,4 +240,4 @@ Every partition input comes from a top register (station, register bank or reset
 Scan
 ----
 
-Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 with top registers in front, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.

@@ -401,7 +401,7 @@ if {[catch {
         set layer [[$box getTechLayer] getName]
         dict incr layers $layer
         if {$layer in $allowed} continue
-        if {$level ne "ppm_channel" && $layer eq "Metal5" && [um [$box dx]] <= 10.0 && [um [$box dy]] <= 10.0} continue
+        if {$level ne "ppm_channel" && $layer eq "Metal5" && [um [$box getDX]] <= 10.0 && [um [$box getDY]] <= 10.0} continue
         lappend stray "[$net getName] $layer [box_text $box]"
       }
     }

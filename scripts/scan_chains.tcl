@@ -77,6 +77,31 @@ proc scan_sinks {net inversions depth} {
   return $found
 }
 
+# The clock port behind a clock pin, through repeaters and clock gates
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return none }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return none }
+    set inst [$driver getInst]
+    if {[is_repeater [$inst getMaster]]} {
+      set iterm [$inst findITerm A]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
 proc fail {message} {
   global report
   puts $report "error $message"
@@ -99,6 +124,7 @@ foreach entry [lsort -integer -index 0 $chain_ports] {
   set length 0
   set inversions 0
   set end ""
+  set clock ""
   set steps 0
   while {$end eq ""} {
     if {$net eq "NULL"} {
@@ -117,6 +143,7 @@ foreach entry [lsort -integer -index 0 $chain_ports] {
           fail "chain $chain passes [$inst getName] twice"
         }
         dict set chained [$inst getName] $chain
+        if {$clock eq ""} { set clock [clock_port [$inst findITerm CLK]] }
         incr length
         set net [[$inst findITerm Q] getNet]
       }
@@ -126,6 +153,7 @@ foreach entry [lsort -integer -index 0 $chain_ports] {
           fail "chain $chain enters [$inst getName] on scan_in\[$inner\], but that chain's length is not given"
         }
         lassign [dict get $block_chains $inner] inner_length inner_inversions
+        if {$clock eq ""} { set clock [clock_port [$inst findITerm clk]] }
         incr length $inner_length
         incr inversions $inner_inversions
         puts $report "through $chain [$inst getName] $inner $inner_length"
@@ -144,7 +172,8 @@ foreach entry [lsort -integer -index 0 $chain_ports] {
     }
   }
   puts $report "chain $chain $length [expr {$inversions % 2}]"
-  puts [format "Chain %d: %d flops, %d inversions" $chain $length $inversions]
+  puts $report "clock $chain $clock $length"
+  puts [format "Chain %d: %d flops on %s, %d inversions" $chain $length $clock $inversions]
 }
 
 # FLOP COUNT

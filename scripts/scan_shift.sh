@@ -88,6 +88,23 @@ trace() {
   else
     fail "$level flops: $unchained scan flops on no chain, $plain flops without scan ($(grep -E '^(unchained|plain_flops)' "$out/$level/chains.txt" | tr '\n' ' '))"
   fi
+
+  # The longest chain sets the shift time, so the chains of one clock may
+  # differ by at most 2% of the longest.
+  local clock count shortest longest
+  while read -r clock count shortest longest; do
+    local line="$level balance on $clock: $count chains of $shortest to $longest flops"
+    if [ "$clock" != none ] && [ $((50 * (longest - shortest))) -le "$longest" ]; then
+      echo "SCAN PASS $line"
+    else
+      fail "$line"
+    fi
+  done < <(awk '$1 == "clock" {
+      count[$3]++
+      if (!($3 in longest) || $4 > longest[$3]) longest[$3] = $4
+      if (!($3 in shortest) || $4 < shortest[$3]) shortest[$3] = $4
+    }
+    END { for (clock in count) print clock, count[clock], shortest[clock], longest[clock] }' "$out/$level/chains.txt")
 }
 
 # Compile and shift one level, then judge each chain.
