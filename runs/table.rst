@@ -96,3 +96,33 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 4 rules (KLayout)
      -
      - ``so01_partition_signoff.rst``
+   * - p04
+     - ppm_channel
+     - routed, GDS; readout in three steps, CCDF pair centred, outline fixed
+     - met
+     - 0
+     - met
+     - 0 (372 with the pair in the corner)
+     - 0 (router)
+     - 1,135 x 1,070 um
+     - ``p04_readout_floorplan.rst``
+   * - t04
+     - cygnus_ppm
+     - routed, GDS, on p04's abstract
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 2,319 x 2,782 um
+     - ``so02_signoff_both.rst``
+   * - so02
+     - both
+     - sign-off, every check, and flat timing
+     - +0.270 / +0.255 at sign-off; flat +0.237
+     - 0
+     - +0.037 / +0.041; flat +0.037
+     -
+     - clean (KLayout) at both levels
+     -
+     - ``so02_signoff_both.rst``
