@@ -212,13 +212,15 @@ all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: all
 	@failed=0; \
 	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
-	run signoff run signoff/ppm_channel.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ppm_channel; \
-	run signoff run signoff/cygnus_ppm.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cygnus_ppm; \
+	run signoff run signoff/ppm_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel; \
+	run signoff run signoff/cygnus_ppm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm; \
 	run scripts/run_xprop.sh; \
 	run scripts/scan_shift.sh $(ppm_channel_DIR)/final.odb $(cygnus_ppm_DIR)/final.odb; \
 	run scripts/flat_timing.sh; \
