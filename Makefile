@@ -59,6 +59,9 @@ $(1)_SETTINGS ?= flow/$(1)/settings.tcl
 $(1)_ORFS     := $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(1)/base
 $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
                  ABSTRACT_DIR=$(ABSTRACT_DIR)
+# A top stage that times paths reads the partition's Liberty, so its stamp
+# covers the abstract.
+$(1)_TIMING_VIEWS = $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT))
 $(1)_MACROS   := $$(shell sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_BLOCKS   := $$(shell sed -n 's/^set block_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_LEFS      = $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -105,43 +108,43 @@ $$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/stamps/pdn.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_pdn.log
 
 $$($(1)_DIR)/stamps/gpl.sha: $$($(1)_DIR)/4_pdn.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/gpl.tcl $$(SCRIPTS)/scan.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL PLACEMENT SCAN)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/gpl.tcl $$(SCRIPTS)/scan.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL PLACEMENT SCAN)
 
 $$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/stamps/gpl.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/gpl.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_gpl.log
 
 $$($(1)_DIR)/stamps/place.sha: $$($(1)_DIR)/5_gpl.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/place.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/place.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
 
 $$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/stamps/place.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_place.log
 
 $$($(1)_DIR)/stamps/report.sha: $$($(1)_DIR)/6_place.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/report.tcl,$$($(1)_SETTINGS),VIEWS REPORT)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/report.tcl,$$($(1)_SETTINGS),VIEWS REPORT)
 
 $$($(1)_DIR)/reports/6_place.rpt: $$($(1)_DIR)/stamps/report.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/report.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_report.log
 
 $$($(1)_DIR)/stamps/cts.sha: $$($(1)_DIR)/6_place.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/cts.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/cts.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/7_cts.log
 
 $$($(1)_DIR)/stamps/grt.sha: $$($(1)_DIR)/7_cts.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/grt.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE GLOBAL ROUTE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/grt.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE GLOBAL ROUTE)
 
 $$($(1)_DIR)/8_grt.odb: $$($(1)_DIR)/stamps/grt.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/grt.tcl 2>&1 | tee $$($(1)_DIR)/logs/8_grt.log
 
 $$($(1)_DIR)/stamps/route.sha: $$($(1)_DIR)/8_grt.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/route.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL ROUTE DETAILED ROUTE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/route.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL ROUTE DETAILED ROUTE)
 
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/stamps/route.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/route.tcl 2>&1 | tee $$($(1)_DIR)/logs/9_route.log
 
 $$($(1)_DIR)/stamps/final.sha: $$($(1)_DIR)/9_route.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/final.tcl,$$($(1)_SETTINGS),VIEWS FILL REPORT)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/final.tcl,$$($(1)_SETTINGS),VIEWS FILL REPORT)
 
 # Fill, the final database, netlist, DEF and parasitics, and the pictures.
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final.sha
