@@ -214,7 +214,8 @@ all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and the target fails if any of them failed.
+# checks. Every step runs, and the target fails if any of them failed. Only
+# the top draws TopMetal2, and its GDS holds the partitions' too.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
@@ -232,7 +233,7 @@ signoff: all
 	for level in ppm_channel cygnus_ppm; do \
 	  run env FLOORPLAN_DB=build/$$level/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    scripts/check_floorplan.tcl; \
-	  run scripts/check_tm2_spacing.py build/$$level/final.gds; \
 	done; \
+	run scripts/check_tm2_spacing.py build/cygnus_ppm/final.gds; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0

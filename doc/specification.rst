@@ -175,7 +175,7 @@ Size and FIR_TAPS
      - 1,840
      - 312,472
 
-``FIR_TAPS`` is therefore 4. Each tap costs about 1,900 cells, most of them in the two half-width products. The top's own logic is 6,488 cells (6,938 with ABC buffers), well under its estimate of 11,000. Nothing was added to reach the estimate: the top holds only the units of the plan, and its registers, merge and FIFO control are simply smaller than estimated. The whole design is then about 4 x 17,150 + 6,488 = 75,100 cells before scan, clock tree and repair, against the 79,000 of the statement of work.
+``FIR_TAPS`` is therefore 4. Each tap costs about 1,900 cells, most of them in the two half-width products. The top's own logic is 6,488 cells (6,938 with ABC buffers), well under its estimate of 11,000. Nothing was added to reach the estimate: the top holds only the units of the plan, and its registers, merge and FIFO control are simply smaller than estimated. The whole design is then about 4 x 17,150 + 6,488 = 75,100 cells before scan, clock tree and repair, against the 79,000 of the statement of work. The three-step register readout of the frozen RTL adds 46 registers to the partition and 25 cells in all, since the read multiplexer shrinks (17,175 cells, run p04).
 
 Floorplan
 ---------

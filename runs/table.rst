@@ -126,3 +126,53 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (KLayout) at both levels
      -
      - ``so02_signoff_both.rst``
+   * - p05
+     - ppm_channel
+     - routed, GDS; up to three post-route repair passes
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router); 19 slew violations in the flow's extraction
+     - 1,135 x 1,070 um
+     - ``so03_signoff_both.rst``
+   * - p06
+     - ppm_channel
+     - routed, GDS; a strong buffer on each net over its slew limit (as scratch run S1)
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 1,135 x 1,070 um
+     - ``so03_signoff_both.rst``
+   * - p07
+     - ppm_channel
+     - routed, GDS; SRAM inputs held below 0.50 ns (as scratch run S2)
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 1,135 x 1,070 um, 53.1%
+     - ``so03_signoff_both.rst``
+   * - t05
+     - cygnus_ppm
+     - routed, GDS, on p07's abstract; partition clocks balanced at global route
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 2,319 x 2,782 um
+     - ``so03_signoff_both.rst``
+   * - so03
+     - both
+     - make signoff: sign-off, every check, and the own scripts
+     - +0.264 / +0.147 at sign-off; flat +0.147
+     - 0
+     - +0.043 / +0.032; flat +0.032
+     -
+     - clean (KLayout) at both levels
+     -
+     - ``so03_signoff_both.rst``
