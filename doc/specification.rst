@@ -230,7 +230,7 @@ The synthesized netlist gives 51.2% on this core. Placement adds its repair, and
 Clock tree
 ----------
 
-One tree runs from ``clk`` at the channel mouth, balanced to the partitions' ``clk`` pins with each partition's own insertion delay from its timing view. SRAM clock pins hang on the register tree rather than on a separate macro tree. The partition's tree respects the kit's fanout limit of 8.
+One tree runs from ``clk`` at the channel mouth, balanced to the partitions' ``clk`` pins with each partition's own insertion delay from its timing view. The balance is made on placement estimates when the tree is built and again on global-route parasitics, since the long trunks to the four pins read differently once routed (0.28 ns of spread between the partitions' registers after routing in run so02, 0.16 ns in so03). SRAM clock pins hang on the register tree rather than on a separate macro tree. The partition's tree respects the kit's fanout limit of 8.
 
 Partition budgets
 -----------------
