@@ -1,7 +1,7 @@
 so03: sign-off of both levels from make signoff
 ===============================================
 
-``make signoff SIGNOFF_FLAGS=--record`` on the final builds of the partition (p07) and the top (t05, on p07's abstract), which carry every flow change since so02: partition clocks levelled again at global route, up to three post-route repair passes each judged on a new extraction, a buf_16 for every net still over its slew limit, and SRAM inputs held below 0.50 ns. The two sign-off runs took 14 and 21 minutes on 4 threads, the project's own scripts 9 minutes. The record of this run is ``runs/signoff.csv``.
+``make signoff SIGNOFF_FLAGS=--record`` on the final builds of the partition (p07) and the top (t05, on p07's abstract), which carry every flow change since so02: partition clocks levelled again at global route, up to three post-route repair passes each judged on a new extraction, a buf_16 for every net still over its slew limit, and SRAM inputs held below 0.50 ns. The two sign-off runs took about 15 and 22 minutes on 4 threads, the project's own scripts about 10 minutes. The record of this run is ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
