@@ -30,6 +30,11 @@ ABSTRACT       = $(ABSTRACT_DIR)/ppm_channel.lef $(ABSTRACT_DIR)/ppm_channel_slo
                  $(ABSTRACT_DIR)/ppm_channel_typ.lib $(ABSTRACT_DIR)/ppm_channel_fast.lib
 ABSTRACT_STAGE ?= final
 
+# The top's flow times the partition against its budgets: the slow view
+# carries the setup side of each pin's budget, the fast view the hold side.
+BUDGET_VIEWS   = $(ABSTRACT_DIR)/ppm_channel_slow_budget.lib $(ABSTRACT_DIR)/ppm_channel_fast_budget.lib
+BUDGET_PERIOD := $(shell sed -n 's/^create_clock .*-period \([0-9.]*\) .*/\1/p' constraints/ppm_channel_func.sdc)
+
 # KIT VIEWS FOR THE STREAM
 KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -61,7 +66,7 @@ $(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SD
                  ABSTRACT_DIR=$(ABSTRACT_DIR)
 # A top stage that times paths reads the partition's Liberty, so its stamp
 # covers the abstract.
-$(1)_TIMING_VIEWS = $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT))
+$(1)_TIMING_VIEWS = $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT) $$(BUDGET_VIEWS))
 $(1)_MACROS   := $$(shell sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_BLOCKS   := $$(shell sed -n 's/^set block_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_LEFS      = $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -89,7 +94,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.sha
 $$($(1)_DIR)/reports/synth_cells.rpt: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT))
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/synth_report.tcl 2>&1 | tee $$($(1)_DIR)/logs/1_synth_report.log
 
-$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT)) FORCE
+$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT) $$(BUDGET_VIEWS)) FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/floorplan.tcl $$(SCRIPTS)/pins.tcl,$$($(1)_SETTINGS),VIEWS FLOORPLAN PINS)
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sha
@@ -143,7 +148,26 @@ $$($(1)_DIR)/stamps/route.sha: $$($(1)_DIR)/8_grt.odb FORCE
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/stamps/route.sha
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/route.tcl 2>&1 | tee $$($(1)_DIR)/logs/9_route.log
 
-$$($(1)_DIR)/stamps/final.sha: $$($(1)_DIR)/9_route.odb FORCE
+# ECO
+# Sign-off extracts the routed database, and the ECO stage repairs what its
+# parasitics show. With nothing to repair, it saves the database unchanged.
+$$($(1)_DIR)/stamps/eco_parasitics.sha: $$($(1)_DIR)/9_route.odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) signoff/$(1).toml,$$($(1)_SETTINGS),VIEWS)
+
+$$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef: $$($(1)_DIR)/stamps/eco_parasitics.sha
+	signoff run signoff/$(1).toml -j $$(THREADS) --only parasitics -D build=$$($(1)_DIR) -D layout=9_route \
+	  $$(if $$(filter cygnus_ppm,$(1)),-D channel_build=$$(ppm_channel_DIR) -D channel_views=$$(ABSTRACT_DIR)) \
+	  --out $$($(1)_DIR)/eco \
+	  2>&1 | tee $$($(1)_DIR)/logs/10_eco_parasitics.log
+	grep -q '^PASS  parasitics' $$($(1)_DIR)/logs/10_eco_parasitics.log
+
+$$($(1)_DIR)/stamps/eco.sha: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/eco/parasitics/fast_1p32V_m40C.spef $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/eco.tcl,$$($(1)_SETTINGS),VIEWS DETAILED ROUTE ECO)
+
+$$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco.sha
+	$$($(1)_ENV) ECO_PARASITICS=$$($(1)_DIR)/eco/parasitics $$(OPENROAD) $$(SCRIPTS)/eco.tcl 2>&1 | tee $$($(1)_DIR)/logs/10_eco.log
+
+$$($(1)_DIR)/stamps/final.sha: $$($(1)_DIR)/10_eco.odb FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/final.tcl,$$($(1)_SETTINGS),VIEWS FILL REPORT)
 
 # Fill, the final database, netlist, DEF and parasitics, and the pictures.
@@ -159,13 +183,15 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds.sha
 	  2>&1 | tee $$($(1)_DIR)/logs/11_stream.log
 	mv $$(@:.gds=_partial.gds) $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1):   $$($(1)_DIR)/7_cts.odb
 	@cat $$($(1)_DIR)/reports/7_cts.rpt
 grt-$(1):   $$($(1)_DIR)/8_grt.odb
 	@cat $$($(1)_DIR)/reports/8_grt.rpt
 route-$(1): $$($(1)_DIR)/9_route.odb
 	@cat $$($(1)_DIR)/reports/9_route.rpt
+eco-$(1):   $$($(1)_DIR)/10_eco.odb
+	@cat $$($(1)_DIR)/reports/10_eco.rpt
 final-$(1): $$($(1)_DIR)/final.odb
 	@grep -B1 -A20 '^SUMMARY' $$($(1)_DIR)/reports/final.rpt | head -20
 gds-$(1):   $$($(1)_DIR)/final.gds
@@ -198,8 +224,16 @@ $(ABSTRACT) &: $(ppm_channel_DIR)/stamps/abstract.sha
 	    | tee $(ppm_channel_DIR)/logs/12_abstract_$$corner.log; \
 	done
 
+$(ABSTRACT_DIR)/ppm_channel_slow_budget.lib: $(ABSTRACT_DIR)/ppm_channel_slow.lib constraints/ppm_channel_budget.tcl \
+    $(SCRIPTS)/budget_view.tcl
+	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) max $@
+
+$(ABSTRACT_DIR)/ppm_channel_fast_budget.lib: $(ABSTRACT_DIR)/ppm_channel_fast.lib constraints/ppm_channel_budget.tcl \
+    $(SCRIPTS)/budget_view.tcl
+	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) min $@
+
 .PHONY: abstract-ppm_channel
-abstract-ppm_channel: $(ABSTRACT)
+abstract-ppm_channel: $(ABSTRACT) $(BUDGET_VIEWS)
 
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
@@ -237,3 +271,47 @@ signoff: all
 	run scripts/check_tm2_spacing.py build/cygnus_ppm/final.gds; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0
+
+# HANDOFF
+# Views of both levels for chip integration, from the final databases as they
+# stand and from sign-off's extraction of them. No layout is built here, so
+# make all or make signoff comes first. The top's Liberty is timed on the
+# partition's own, so the partition is handed off first.
+HANDOFF_DIR = build/handoff
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF_PARTITION_LIBS = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/ppm_channel/ppm_channel_$(corner).lib)
+
+# $(1) level
+define HANDOFF_RULES
+$(1)_HANDOFF_INPUTS = $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds $$($(1)_CONSTRAINTS) constraints/$(1)_shift.sdc \
+  $$(wildcard $$(SIGNOFF_OUT)/$(1)/report.json) signoff/$(1).toml scripts/handoff.sh scripts/handoff.tcl
+
+$$(HANDOFF_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_PARTITION_LIBS)) FORCE
+	@for file in $$($(1)_HANDOFF_INPUTS); do \
+	  test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_HANDOFF_INPUTS),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
+
+$$(call handoff_views,$(1)) &: $$(HANDOFF_DIR)/stamps/$(1).sha
+	THREADS=$$(THREADS) LEVEL_DIR=$$($(1)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_DIR) \
+	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_DIR)/logs/$(1).log
+endef
+
+$(eval $(call HANDOFF_RULES,ppm_channel))
+$(eval $(call HANDOFF_RULES,cygnus_ppm))
+
+.PHONY: handoff
+handoff: $(call handoff_views,ppm_channel) $(call handoff_views,cygnus_ppm)
+	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@stat -c '%12s  %n' $^
+
+# MANIFEST AND PIN PLAN
+# make handoff-manifest HANDOFF_RUN=NAME records the views of the named run.
+HANDOFF_RUN ?=
+.PHONY: handoff-manifest pin-plan
+handoff-manifest: handoff
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff-manifest: name the run, HANDOFF_RUN=NAME"; exit 1; }
+	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest.rst $(HANDOFF_DIR)
+
+pin-plan:
+	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/pin_plan.tcl
