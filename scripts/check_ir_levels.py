@@ -13,8 +13,8 @@ def fail(text):
 
 
 def drops(path, level):
-    """{rail: percent} from a sign-off report, and how it was read. A level
-    whose report gives only the worst rail applies that figure to every rail."""
+    """{rail: percent} from a level's sign-off report. The check must have run
+    there, and every drop item must be read."""
     try:
         with open(path) as stream:
             report = json.load(stream)
@@ -22,24 +22,31 @@ def drops(path, level):
         fail(f"{level}: there is no sign-off report {path}; run signoff on this level first")
     except (OSError, json.JSONDecodeError) as error:
         fail(f"{level}: {path} cannot be read ({error})")
+    if not isinstance(report, dict):
+        fail(f"{level}: {path} is no sign-off report")
+    if report.get("name") != level:
+        fail(f"{level}: {path} is the report of {report.get('name')!r}")
+    if "ir" in report.get("not_run", []):
+        fail(f"{level}: {path} holds no IR drop (check ir not run)")
 
-    check = report.get("checks", {}).get("ir", {})
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict):
+        fail(f"{level}: {path} has no ir check")
+    if check.get("status") not in ("pass", "fail"):
+        fail(f"{level}: {path} holds no IR drop (check ir {check.get('status', 'without a status')})")
     found = {}
     for item in check.get("items", []):
-        match = re.fullmatch(r"drop/(.+)", item.get("name", ""))
+        name = item.get("name", "")
+        match = re.fullmatch(r"drop/(.+)", name)
+        if not match:
+            continue
         value = re.match(r"\s*([-+0-9.eE]+)\s*%", item.get("text", ""))
-        if match and value and item.get("status") in ("pass", "fail"):
-            found[match.group(1)] = float(value.group(1))
-    if found:
-        return found, f"per rail, check ir {check.get('status')}"
-
-    worst = report.get("figures", {}).get("ir_drop_pct")
-    if isinstance(worst, (int, float)):
-        return {"*": float(worst)}, "worst rail only"
-    status = check.get("status", "not run")
-    if "ir" in report.get("not_run", []):
-        status = "not run"
-    fail(f"{level}: {path} holds no IR drop (check ir {status})")
+        if not value or item.get("status") not in ("pass", "fail"):
+            fail(f"{level}: {path} item {name} cannot be read: {item.get('status')} {item.get('text')!r}")
+        found[match.group(1)] = float(value.group(1))
+    if not found:
+        fail(f"{level}: {path} gives no drop for any rail (check ir {check.get('status')})")
+    return found, f"per rail, check ir {check.get('status')}"
 
 
 def main():
@@ -52,15 +59,14 @@ def main():
     partition, partition_source = drops(args.partition, "ppm_channel")
     top, top_source = drops(args.top, "cygnus_ppm")
     for level, found, source in (("ppm_channel", partition, partition_source), ("cygnus_ppm", top, top_source)):
-        figures = ", ".join(f"{'worst rail' if rail == '*' else rail} {value:.3f}%" for rail, value in sorted(found.items()))
+        figures = ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(found.items()))
         print(f"IR {level}: {source}: {figures}")
 
-    rails = sorted((set(partition) | set(top)) - {"*"}) or ["*"]
     failed = False
-    for rail in rails:
-        inner = partition.get(rail, partition.get("*"))
-        outer = top.get(rail, top.get("*"))
-        name = "worst rail" if rail == "*" else rail
+    for rail in sorted(set(partition) | set(top)):
+        inner = partition.get(rail)
+        outer = top.get(rail)
+        name = rail
         if inner is None or outer is None:
             missing = "ppm_channel" if inner is None else "cygnus_ppm"
             print(f"IR FAIL {name}: not measured at {missing}")
