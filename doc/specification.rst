@@ -180,7 +180,7 @@ Size and FIR_TAPS
 Floorplan
 ---------
 
-**Utilization** is counted as OpenROAD reports it: standard-cell area (no fill, tap or clock-tree cells) plus macro area, over the core area. The partition outline is set for 52% after placement and scan insertion. Its first estimate is 17,000 cells of about 20 um2 (a scan flop is about 69 um2), 340,000 um2, plus the three SRAMs' 351,000 um2, which gives a core of about 1.33 mm2, about 1,190 x 1,120 um. The outline is fixed at RTL freeze from the synthesized area, and the project's floorplan check reports the figure at placement and on the final database.
+**Utilization** is counted as sign-off counts it (its ``utilisation_pct`` figure): the area of every standard cell except fill, decap and tap cells, plus the macro area, over the core area. Clock-tree cells and antenna diodes therefore count. The partition outline is set for 52% after placement and scan insertion, before the clock tree is built. Its first estimate is 17,000 cells of about 20 um2 (a scan flop is about 69 um2), 340,000 um2, plus the three SRAMs' 351,000 um2, which gives a core of about 1.33 mm2, about 1,190 x 1,120 um. The outline is fixed at RTL freeze from the synthesized area, and the project's floorplan check reports the figure at placement and on the final database.
 
 **Outline at RTL freeze.** The RTL is frozen at the channel readout change (run p04). The outline then follows from the frozen synthesis as below, and stands in the partition's settings as a fixed core size, so later netlists no longer move it.
 
@@ -212,14 +212,14 @@ Floorplan
      - 2,319.36 x 2,782.08 um
      - 2 x 1,134.72 + 49.92 um channel wide, 1.2 times that tall in whole rows (736)
 
-The synthesized netlist gives 51.2% on this core. Placement adds its repair, and the floorplan check reads the placed and final figures against 52%.
+The synthesized netlist gives 51.2% on this core. Placement adds its repair, and the floorplan check holds the placed figure to 52% within one point (52.3% in run p07). The clock tree, hold repair and antenna diodes add about 2.5 points more, so the final database of run p07 reads 54.8%, as sign-off reported in run so03. Earlier records give 53.1% for the same database, because they left out the buffers that drive clock nets (19,278 um2). The check reports the final figure without judging it, since the target is set before the clock tree.
 
 **Partition.** All signal pins sit in one window at the west end of the pin edge, which is the north edge when the partition is placed R0. The two 2P SRAMs face each other on the south edge, the lower one MX and the upper one R0, with the CCDF update in a channel of about 100 um between their pin edges. The pair is centred, so the channel is open at both ends. With the pair in the south-east corner the channel was open only to the west, and global routing overflowed where read-data and clock nets from the channel to the logic north of the SRAMs were routed straight across the upper SRAM (run p04). The 1P 256x32 sits above the west end of the pair, MX, with its pins facing the logic, and leaves the ground east of it free down to the channel's east end. The FIR, the input and output registers and the channel registers sit at the pin window, and the pulse detector between it and the pulse-histogram SRAM.
 
 **Top.** The die is 1.2 tall per 1 wide. The partitions stand in two rows and two columns. The south partitions are placed R0 with the pin edge north and the north partitions MX with the pin edge south, so every partition faces the band between the rows through the same pin plan. The pin window is at the west end, so the west partitions receive samples within a few tens of microns of the west pins, and the east ones about 1.1 mm away.
 
 - The band holds all top logic and both descriptor SRAMs. The SRAMs sit in its east part with their pins facing the merge logic, and block no pin window and no path between the channel mouth, the west pins and the east pins. Input registers sit at the west pins, output registers at the east pins, and the APB bridge, registers and clock root under the channel mouth.
-- The only channels between partitions are the two vertical ones between the columns, each at most 50 um wide and plain (routing and repeaters only).
+- The only channels between partitions are the two vertical ones between the columns, each at most 50 um wide and plain (routing, repeaters and the clock trunks only). A soft placement blockage over each keeps the placer's cells out while repair may still put buffers there, and the floorplan check fails on any other cell found in them, physical cells aside.
 - A north strip of about 40 um runs along the north edge above the north partitions. The APB, scan, clock and reset pins (about 100) spread along it at two-track spacing and gather on Metal3 and Metal5 into the channel, which carries them to the band on Metal2 and Metal4. The 50 um channel mouth alone has only about 104 Metal2 tracks, which is why the pins are not placed in the mouth itself (design review R9), and why the top has at most six scan chains.
 - The die is 2 x partition width + 50 um wide and 1.2 times that tall. With the estimate above that is about 2,430 x 2,916 um, which leaves a band of about 640 um under the north strip.
 
@@ -235,7 +235,11 @@ One tree runs from ``clk`` at the channel mouth, balanced to the partitions' ``c
 Partition budgets
 -----------------
 
-Every partition input comes from a top register (station, register bank or reset stage) and every output leaves a partition register. The first cut of the budget gives the top 45% of the period to bring an input to the partition pin and gives the partition 35% to bring an output from its register to the pin; the rest of each path belongs to the top's wire. The worst case is a west partition's trace output, which crosses about 2 mm to the east pins. The budget file (``constraints/ppm_channel_budget.tcl``) gives each port's figure with its reason, and flat timing must show every budget met at all four placed instances.
+The partition is timed on its own against a budget at every pin, and the top is implemented against the same budget, so that either level can change without the other. Budgets are fractions of the period counted from the mean clock arrival at the partition's registers. The top gets 45% of the period to bring an input to the pin, and the partition 35% to bring an output from its register to the pin. The rest of each path belongs to the partition inside (inputs) or to the top's wire (outputs). The worst case is a west partition's trace output, which crosses about 2 mm to the east pins. Every hold figure is 0: an input may change as soon as the partition's registers are clocked, and an output may change at that moment too. The budget file (``constraints/ppm_channel_budget.tcl``) gives each port's figure with its reason, and both partition SDCs source it.
+
+The top's flow does not read the partition's own timing view. It reads a budgeted view written from it, in which each input's setup and hold and each output's clock-to-pin delay are the budget's figures. The slow view carries the setup side of each budget and the fast view the hold side. Placement, clock-tree and route repair at the top then hold every pin of all four instances to its budget, with the setup uncertainty as margin. Sign-off of the top reads the partition's own views, and flat timing across both levels checks every budget at all four instances.
+
+Most inputs are launched by top registers (the station registers, the register block and the channel reset stage). The chain input ``scan_in[0]`` comes from the tester's ``scan_in`` port through top repeaters, and ``scan_in[1]`` from the same partition's ``scan_out[0]`` across the top. In func mode the chain ports carry nothing the design uses, since ``scan_en`` is low and each scan flop takes its functional input. They keep the data budgets in both modes all the same, so no exception is needed and the top's routes to them are held to the same split. ``scan_en`` and ``test_mode`` come straight from the top's ports and are constants in every mode (case analysis), so no path starts at them. ``test_mode`` selects the partition's reset: low, ``rst_n`` passes the partition's reset stage; high, it reaches every register directly, and in that mode ``rst_n`` comes from the top's ``rst_n`` port.
 
 Scan
 ----
