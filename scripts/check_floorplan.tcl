@@ -32,6 +32,24 @@ proc is_buffer {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate)[0-9a-z]*_[0-9]+$} [$master getName]]
 }
 
+proc note {item text} {
+  puts [format "NOTE  %-22s %s" $item $text]
+}
+
+proc is_fill {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^sg13g2_(fill|decap)_} [$master getName]]}]
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc is_supply {net} {
   return [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
 }
@@ -175,29 +193,32 @@ if {[catch {
   }
 
   # UTILIZATION
-  # Standard cells without fill, taps and clock tree, plus macros, over the core. The outline is sized from the
-  # synthesized area with an allowance for repair, so the placed figure may sit up to two points off the target
-  # until the outline is frozen.
+  # Sign-off's definition: every standard cell but fill, decap and tap cells, plus the macros, over the core. The
+  # outline was sized for 52% after placement and scan insertion and is frozen, so the core must be the settings' own
+  # and a placed database must land within a point of the target. Once the clock tree is built it counts too, and the
+  # figure is reported, not judged.
   if {$level eq "ppm_channel"} {
     set target 52.0
-    set tolerance 2.0
+    set tolerance 1.0
     set setting [expr {100.0 * [$settings eval {set utilization}]}]
     result [expr {abs($setting - $target) < 0.05}] utilization_setting [format "%.1f%% (wants %.0f%%)" $setting $target]
+    lassign [$settings eval {set core_size}] core_width core_height
+    result [expr {abs([um [$core dx]] - $core_width) < 0.005 && abs([um [$core dy]] - $core_height) < 0.005}] core_outline \
+      [format "%.2f x %.2f um (frozen at %.2f x %.2f um)" [um [$core dx]] [um [$core dy]] $core_width $core_height]
     set cell_area 0.0
     set left_out 0
+    set clock_area 0.0
     foreach inst $cells {
       set master [$inst getMaster]
-      set clock_tree 0
-      if {[is_buffer $master]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_tree 1 }
-        }
-      }
-      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || $clock_tree} {
+      if {[is_fill $master]} {
         incr left_out
         continue
       }
-      set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      set cell_area [expr {$cell_area + $area}]
+      if {[is_buffer $master] && [on_clock_net $inst]} {
+        set clock_area [expr {$clock_area + $area}]
+      }
     }
     set macro_area 0.0
     foreach inst $macros {
@@ -205,16 +226,21 @@ if {[catch {
       set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    result [expr {abs($utilization - $target) <= $tolerance}] utilization \
-      [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %d fill, tap or clock cells left out; target %.0f%% +- %.0f)" \
-         $utilization $cell_area $macro_area $core_area $left_out $target $tolerance]
+    set text [format "%.1f%% (cells %.0f um2, %.0f of them clock tree, macros %.0f um2, core %.0f um2, %d fill, decap or tap cells left out)" \
+      $utilization $cell_area $clock_area $macro_area $core_area $left_out]
+    if {$clock_area > 0} {
+      note utilization "$text; the 52% target applies before the clock tree, so this figure is not judged"
+    } else {
+      result [expr {abs($utilization - $target) <= $tolerance}] utilization [format "%s; target %.0f%% +- %.0f" $text $target $tolerance]
+    }
   }
 
   # SRAM KEEP-OUTS
   # No row within the halo of any SRAM. Only rows are measured, because cells stray from them before legalization,
   # and the legality of the final placement is judged at sign-off.
   set halo [$settings eval {set macro_halo}]
-  result [expr {$halo > 0 && [llength $srams] > 0}] halo_setting "macro_halo $halo um, [llength $srams] SRAMs"
+  result [expr {$halo > 0 && [llength $srams] > 0 && [llength [$block getRows]] > 0}] halo_setting \
+    "macro_halo $halo um, [llength $srams] SRAMs, [llength [$block getRows]] rows"
   foreach sram $srams {
     set box [$sram getBBox]
     set nearest 1e9
@@ -237,7 +263,7 @@ if {[catch {
       set west [expr {min($west, [um [$box xMin]] - [um [$die xMin]])}]
       set east [expr {max($east, [um [$box xMax]] - [um [$die xMin]])}]
     }
-    result [expr {[llength $off_edge] == 0}] pin_edge \
+    result [expr {[llength $signal_ports] > 0 && [llength $off_edge] == 0}] pin_edge \
       "[llength $signal_ports] signal pins, [llength $off_edge] off the north edge [lrange $off_edge 0 4]"
     result [expr {$west <= 50.0 && $east <= $die_width / 4.0}] pin_window \
       [format "%.1f to %.1f um from the west end (starts within 50 um, ends within the west quarter, %.1f um)" \
@@ -256,7 +282,7 @@ if {[catch {
       set side [port_side $bterm $die]
       if {$side ne $want} { lappend wrong "$name ($side, wants $want)" }
     }
-    result [expr {[llength $wrong] == 0}] pin_sides \
+    result [expr {[llength $signal_ports] > 0 && [llength $wrong] == 0}] pin_sides \
       "[llength $signal_ports] signal pins, [llength $wrong] on a wrong side [lrange $wrong 0 4]"
   }
 
@@ -414,21 +440,65 @@ if {[catch {
     set aspect [expr {$die_height / $die_width}]
     result [expr {abs($aspect - 1.2) <= 0.005}] die_aspect [format "%.4f (%.1f x %.1f um, wants 1.2)" $aspect $die_width $die_height]
 
-    # Plain channels between the partition columns, at most 50 um wide.
+    # Plain channels between the partition columns, at most 50 um wide, each the gap between a west and an east
+    # partition over the height that both span.
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     set widths {}
+    set channels {}
     foreach west $partitions {
-      if {([[$west getBBox] xMin] + [[$west getBBox] xMax]) / 2 >= $middle} continue
+      set west_box [$west getBBox]
+      if {([$west_box xMin] + [$west_box xMax]) / 2 >= $middle} continue
       foreach east $partitions {
-        if {([[$east getBBox] xMin] + [[$east getBBox] xMax]) / 2 < $middle} continue
-        if {[[$east getBBox] yMin] >= [[$west getBBox] yMax] || [[$west getBBox] yMin] >= [[$east getBBox] yMax]} continue
-        lappend widths [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        set east_box [$east getBBox]
+        if {([$east_box xMin] + [$east_box xMax]) / 2 < $middle} continue
+        set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+        set top [expr {min([$west_box yMax], [$east_box yMax])}]
+        if {$top <= $bottom} continue
+        lappend widths [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+        lappend channels [list [$west_box xMax] $bottom [$east_box xMin] $top]
       }
     }
     set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : -1}]
     set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : -1}]
     result [expr {[llength $widths] == 2 && $widest <= 50.0 && $narrowest > 0}] channel_width \
       "[llength $widths] channels between partition columns, [join $widths { and }] um (at most 50)"
+
+    # Only repeaters, clock tree cells and physical cells may overlap a channel. Synthesis names its cells _N_ and
+    # keeps the RTL's hierarchy in the others, so a buffer, inverter or delay cell under any other name was added by
+    # the flow's repair.
+    set kinds {}
+    set intruders {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set box [$inst getBBox]
+      set inside 0
+      foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set inside 1 }
+      }
+      if {!$inside} continue
+      set name [$inst getName]
+      if {[is_fill $master] || [$master getType] eq "CORE_ANTENNACELL"} {
+        dict incr kinds physical
+      } elseif {[is_buffer $master] && [on_clock_net $inst]} {
+        dict incr kinds "clock tree"
+      } elseif {[is_buffer $master] && ![regexp {^_[0-9]+_$} $name] && [string first . $name] < 0} {
+        dict incr kinds repeater
+      } else {
+        lappend intruders "$name ([$master getName] at [box_text $box])"
+      }
+    }
+    set channel_text {}
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      lappend channel_text [format "(%.2f %.2f) (%.2f %.2f)" [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    result [expr {[llength $channels] == 2 && [llength $intruders] == 0}] channel_cells \
+      "channels [join $channel_text { and }]: [expr {[dict size $kinds] ? $kinds : {no cells}}], [llength $intruders] other cells"
+    foreach intruder $intruders {
+      puts "      in a channel: $intruder"
+    }
   }
 } message]} {
   puts "FAIL  unreadable            $message"
