@@ -203,7 +203,58 @@ All signal ports are synchronous to ``clk``. Inputs are registered at the partit
 
 Inside the partition a slot counts as gated only when ``sample_gate`` and ``acq_active`` are both 1; the top never opens the gate outside an acquisition.
 
-Register request on ``cfg_*``: the top raises ``cfg_sel`` for one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in that cycle. The partition answers with ``cfg_ack`` high for exactly one cycle, 2 to 8 cycles later, with ``cfg_rdata`` valid in that cycle (0 after a write). Only one request is outstanding. The partition acknowledges every address; the top decides which accesses are refused. The top may request all four partitions in the same cycle.
+Register request on ``cfg_*``: the top raises ``cfg_sel`` for one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in that cycle. The partition answers with ``cfg_ack`` high for exactly one cycle, 4 cycles later (``cfg_sel`` in cycle c, ``cfg_ack`` in cycle c + 4), with ``cfg_rdata`` valid in that cycle (0 after a write). ``cfg_rdata`` then holds until the next answer. Only one request is outstanding, so the next ``cfg_sel`` comes after ``cfg_ack``. While ``cfg_sel`` is 0 the other request inputs are ignored. The partition acknowledges every address and refuses nothing; the top decides which accesses are refused. The top may request all four partitions in the same cycle.
+
+Partition behaviour at its ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is delivered as a hardened block of its own, so its behaviour is given here for every sequence its ports allow, not only for what the top sends. Cycle t below is the cycle in which a slot is at the partition's pins. The partition's own testbench checks every statement of this section.
+
+**Trace and pulses.** ``trace_valid`` in cycle t + 6 equals ``sample_valid`` of slot t, and ``trace_data`` holds the last corrected sample while ``trace_valid`` is 0. A pulse enters the fit engine in its end slot when the engine is free and the queue empty, else in the slot in which the engine takes it from the queue. ``pulse_valid`` is high exactly 25 cycles after the slot in which the pulse entered the engine. ``pulse_data`` holds the last pulse's fields until the next ``pulse_valid``.
+
+**Acquisitions and the queue.** At the partition an acquisition is a run of slots with ``acq_active`` 1, and qualification starts afresh in each one. A single slot with ``acq_active`` 0 therefore ends an open pulse and lets the next pulse qualify on its 8 samples alone. The queue holds two pulses. A qualified pulse that ends while the engine is busy and both entries are taken is dropped and counted in ``DROPPED``. The density rule keeps the queue from filling as long as ``acq_active`` rises only while ``chan_idle`` is 1, which the top ensures, because ``START`` is refused otherwise. Without that, 8-sample pulses in acquisitions 9 slots apart, each ended by the slot with ``acq_active`` 0, fill the queue: from an idle engine the fourth pulse takes the second entry and the sixth is dropped.
+
+**Registers.** The word map is that of the channel registers under *Registers*, with ``cfg_addr`` as the word address, and one more word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x014
+     - ``CLEAR``
+     - W
+     -
+     - Writing 1 to bit 0 starts a clear sweep and zeroes the counters. Reads 0
+
+- Every word not in the map reads 0 and ignores writes. This includes every word with ``cfg_addr[11]`` = 1 (0x800 to 0xFFF), which are not aliases of the words below 0x800.
+- A write to a read-only word (``CHAN_STATUS``, the counters, ``PULSE_HIST``, ``CCDF``) is acknowledged, answers 0 and changes nothing. This holds at any time, also while the partition counts.
+- Counters and ``CHAN_STATUS`` are sampled in cycle c + 2 for a request in cycle c. A gated slot t is counted in ``GATED_SAMPLES`` from cycle t + 9, a pulse dropped in its end slot t in ``DROPPED`` from cycle t + 10, and a fitted pulse in ``PULSES`` from the cycle after its ``pulse_valid``.
+- ``CHAN_STATUS`` bit 0 is ``chan_idle`` in cycle c + 2 and bit 1 is set while a sweep runs. Bit 2 is set while the detector holds a pulse open, which for a pulse with its first sample in slot s and end slot e is from cycle s + 9 to cycle e + 8.
+
+**Readout and clear.** The partition does not check the conditions below, and the top keeps them:
+
+- ``PULSE_HIST`` and ``CCDF`` are read only when ``chan_idle`` is 1 in the cycle of ``cfg_sel``. At another time the answer can be wrong and a count being updated can be lost.
+- ``CLEAR`` is written only when ``chan_idle`` is 1. For a write in cycle c the sweep runs from cycle c + 2 to c + 513, and ``chan_idle`` is 0 from cycle c + 3 to c + 514. A second ``CLEAR`` during a sweep starts it again. Other registers may be read and written during a sweep.
+- No slot is gated while a sweep runs, after ``CLEAR`` or after reset, because the sweep holds the SRAM write ports and the counts of such slots would be lost. The top keeps the gate closed then, since no acquisition runs during a sweep.
+
+**Idle.** ``chan_idle`` in cycle c shows the partition's state in cycle c - 1. It is 0 in cycle c exactly when any of the following holds:
+
+- a gated slot was at the pins in a cycle from c - 12 to c - 2;
+- a pulse is open after slot c - 10, or ended in slot c - 10;
+- a pulse waits in the queue after slot c - 11;
+- a pulse entered the engine in a slot from c - 34 to c - 10 (fit, ``pulse_valid`` and the four histogram writes);
+- a clear sweep runs as above, or the partition is in reset or in the sweep that follows it.
+
+**Reset.** ``rst_n`` may fall at any time, also between clock edges. It is low at one rising edge of ``clk`` at least and rises between two rising edges. Let r be the cycle in which it rises.
+
+- All outputs take their reset values as soon as ``rst_n`` falls, before the next clock edge: ``trace_valid``, ``pulse_valid``, ``cfg_ack`` and ``chan_idle`` are 0, and ``trace_data``, ``pulse_data`` and ``cfg_rdata`` are 0.
+- Every input is ignored while ``rst_n`` is 0 and in cycle r. Inputs are taken from cycle r + 1 on. A request that is outstanding when ``rst_n`` falls, or made while it is 0 or in cycle r, is never answered.
+- Registers return to their reset values and counters to 0. The sweep follows: ``CHAN_STATUS`` reads 0x2 and ``chan_idle`` is 0 up to cycle r + 513, and ``chan_idle`` is 1 from cycle r + 514 when no slot is gated. Every histogram word then reads 0.
+- With ``test_mode`` at 1, ``rst_n`` reaches every register directly. Inputs are then taken from cycle r on, and the sweep ends one cycle earlier.
 
 Signal processing
 -----------------
