@@ -1,0 +1,284 @@
+Cygnus-PPM integration notes
+============================
+
+Cygnus-PPM is delivered as one hard block, the top level ``cygnus_ppm``, 2,319.36 x 2,782.08 um in IHP SG13G2. It holds four instances of the hardened channel partition ``ppm_channel`` (``u_channel0`` to ``u_channel3``, 1,134.72 x 1,069.74 um each) and its own logic and descriptor SRAMs in the band between the partition rows. Chip integration places the top as a macro and joins its signal pins on the die edges and its supply straps on TopMetal2. These notes give what the chip needs to know at that boundary. What the ports do is specified in *Cygnus-PPM interface*, and every pin position is listed in *Cygnus-PPM pin plan*.
+
+Figures marked so03 come from the sign-off run of that name, on the partition of run p07 and the top of run t05. The pin positions are read from the same databases.
+
+Clocks, resets and modes
+------------------------
+
+The design has two clocks and two modes. In ``func``, ``clk`` runs at 120 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In ``shift``, the tester drives its 25 MHz shift clock on both clock pins, and ``scan_en`` and ``test_mode`` are held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - func
+     - shift
+     - Notes
+   * - ``clk``
+     - 8.333 ns clock
+     - 40 ns shift clock
+     - One tree from the pin at the channel mouth to the top's registers and the four partitions' ``clk`` pins
+   * - ``pclk``
+     - 20 ns clock, asynchronous to ``clk``
+     - 40 ns shift clock
+     - APB half of the bridge and scan chain 5 only
+   * - ``rst_n``
+     - asserted asynchronously, released through a two-flop synchronizer on ``clk``
+     - held high while shifting
+     - Low for at least 4 ``pclk`` cycles (80 ns)
+   * - ``presetn``
+     - asserted asynchronously, released through a two-flop synchronizer on ``pclk``
+     - held high while shifting
+     - Low for at least 4 ``pclk`` cycles
+   * - ``scan_en``
+     - 0
+     - 1
+     - Every scan flop takes its scan input and every clock gate is open. Each ``scan_out`` is gated by it and reads 0 in ``func``
+   * - ``test_mode``
+     - 0
+     - 1
+     - Each reset pin reaches every register of its domain directly, past the synchronizers and the partitions' reset stage
+
+The chip's clock must reach the top's ``clk`` and ``pclk`` pins as clean edges, and the neighbours that exchange data with the top must be clocked at the top's mean register arrival, because the port budgets count from it (see *Port timing*). The trees inside the top are built and propagated, with these mean insertion delays from the pin to the registers (so03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk``, top registers
+     - 2.782 ns
+     - 1.775 ns
+     - 1.218 ns
+   * - ``pclk``, top registers
+     - 0.941 ns
+     - 0.597 ns
+     - 0.403 ns
+   * - ``clk`` inside a partition, from its own pin
+     - 1.226 ns
+     - 0.789 ns
+     - 0.545 ns
+
+The top's tree balances the partitions' ``clk`` pins against its own registers, so the partition registers are clocked within -0.040 to +0.117 ns of the top's at slow (so03).
+
+Port timing
+-----------
+
+The top was signed off against the constraints below. Every input and output delay counts from the mean clock arrival at the top's registers, so an external register clocked at that time sees exactly the stated budget. Inputs are driven by sg13g2_buf_4 and outputs load 20 fF. Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, max / min (ns)
+     - shift, max / min (ns)
+   * - ``sample_valid``, ``sample_data``, ``trigger`` (in)
+     - ``clk``
+     - 3.3 / 0
+     - 10 / 0
+   * - ``trace_valid``, ``trace_data``, ``desc_valid``, ``desc_data``, ``desc_last`` (out)
+     - ``clk``
+     - 4.2 / 0
+     - 10 / 0
+   * - ``desc_ready`` (in)
+     - ``clk``
+     - 4.2 / 0
+     - 10 / 0
+   * - APB inputs
+     - ``pclk``
+     - 9.0 / 0
+     - 10 / 0
+   * - APB outputs
+     - ``pclk``
+     - 9.0 / 0
+     - 10 / 0
+   * - ``scan_in[4:0]``, ``scan_en``, ``test_mode`` (in), ``scan_out[4:0]`` (out)
+     - ``clk``
+     - 2.08 / 0
+     - 10 / 0
+   * - ``scan_in[5]`` (in), ``scan_out[5]`` (out)
+     - ``pclk``
+     - 5.0 / 0
+     - 10 / 0
+   * - ``rst_n`` (in)
+     - ``clk``
+     - exception, below
+     - 10 / 0
+   * - ``presetn`` (in)
+     - ``pclk``
+     - exception, below
+     - 10 / 0
+
+The exceptions are few, and each has its reason in the SDC of its mode:
+
+- ``rst_n`` and ``presetn`` reach only the reset synchronizers in ``func``, bounded by a maximum delay of one ``clk`` period (8.333 ns, clock latency ignored) with no hold check.
+- Crossings between ``clk`` and ``pclk`` are bounded by 8.333 ns in ``func`` and 20 ns in ``shift``, with no hold check, since the words that cross are held while a toggle passes a two-flop synchronizer.
+- ``scan_en`` and ``test_mode`` are constants in each mode (case analysis).
+
+The partition is timed on its own against a budget at each of its pins, given with its reasons in the partition budget file. Inputs arrive by 45% of the period and outputs must reach the pin by 35%, both counted from the mean clock arrival at the partition's registers, and every hold figure is 0. Flat timing across both levels met setup and hold in both modes at both corners (so03), with one budget miss listed under *Open items*.
+
+Scan
+----
+
+Full scan at both levels. The top has six chains, and chains 0 to 3 run through the partitions first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+     - Length (so03)
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[k]``, partition k's chain 0 (840 flops), its chain 1 (839), 85 top flops near that partition, ``scan_out[k]``
+     - 1,764
+   * - 4
+     - ``clk``
+     - ``scan_in[4]``, top flops only, ``scan_out[4]``
+     - 1,765
+   * - 5
+     - ``pclk``
+     - ``scan_in[5]``, every ``pclk`` flop, ``scan_out[5]``
+     - 92
+
+Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so03). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
+
+Power
+-----
+
+The top has one supply pair, ``VDD`` and ``VSS``, with no power domains. The SRAMs' ``VDD!`` and ``VDDARRAY!`` both join ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+     - Width, pitch, first centre
+   * - Partition
+     - Metal1
+     - Rails on every row
+     - 0.44 um
+   * - Partition
+     - Metal5
+     - Stripes over each SRAM, across its Metal4 supply columns, joined to TopMetal1
+     - 1.6 um, each net every 20 um, offset 4 um
+   * - Partition
+     - TopMetal1
+     - Upright straps over the whole partition. They are the partition's supply pins
+     - 2.2 um, each net every 50.4 um, ``VSS`` at x = 20.28 um and ``VDD`` at 45.48 um (22 straps each)
+   * - Top
+     - Metal1
+     - Rails on every row
+     - 0.44 um
+   * - Top
+     - TopMetal1
+     - Upright straps over the top's own area; over the descriptor SRAMs, straps on their supply columns with via stacks and Metal5 landing pads only
+     - 2.2 um, each net every 50.4 um, offset 25.2 um; 2.6 um every 11.24 um over the SRAMs
+   * - Top
+     - TopMetal2
+     - Straps across the whole die, over the partitions too, joined to the partitions' TopMetal1 straps where they cross. They are the top's supply pins
+     - 3.6 um, each net every 60.48 um, ``VSS`` at y = 15.12 um and ``VDD`` at 45.36 um (46 straps each)
+
+The chip's grid must join the top at the ends of its TopMetal2 straps, on both the west and the east die edge. TopMetal2 is the kit's last metal, so the straps cannot be reached from above. The static drop was 0.142% of VDD inside the partition and 0.118% at the top, 0.260% together against the specification's 3% (so03, VDD being the worse rail). Note that sign-off takes each supply pin whole as a source, and the top's pins are its straps over their full length, so the drop along a strap from the die edge to the middle of the die is not in that figure. At 0.0145 ohm per square, a 3.6 um strap is about 9.3 ohm from edge to edge. The top draws about 41 mA in the workload (48.9 mW with the partitions, so03), or 0.9 mA per ``VDD`` strap, which gives an estimated 1 mV (0.09%) more at the middle when both ends are fed, and about four times that when only one is. The chip's own drop up to the strap ends comes on top of these. The straps are 3.6 um wide, so the kit's wide-line spacing rule for TopMetal2 (TM2.bR, 5 um beside a line over 5 um wide for more than 50 um) never applies inside the top. A chip ring wider than 5 um that runs along the west or east edge must keep 5 um from any top strap it runs beside, and meets the strap ends at right angles only.
+
+Layers and blockages
+--------------------
+
+Both levels route signals on Metal2 to Metal5, with Metal1 for pin access only. Pins are 0.2 by 0.8 um rectangles on the die edge, on Metal3 and Metal5 on the west and east edges and on Metal2 and Metal4 on the north edge, alternating pin by pin at two-track spacing. The top's LEF obstructs Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the top and reaches it only at the pins.
+
+Inside the top:
+
+- Each partition's LEF obstructs Metal1 to TopMetal1 over its outline, but for strips of about 7 um along its west and east edges, where the partition has no shapes. Over the rest of a partition the top has only TopMetal2, which carries its supply straps.
+- The descriptor SRAMs block Metal1 to Metal4. Top signals cross them on Metal5.
+- Rows are cut 10 um around every macro and partition, so no cell is placed there.
+- The two channels between the partition columns (49.92 um wide) hold routing, repeaters and the clock trunks. The flow since so03 puts a soft placement blockage over each, which the so03 top does not have.
+
+Antennas
+--------
+
+The partition's abstract carries no antenna areas, so the top's antenna check cannot see a long top wire that ends on a partition pin. The top therefore places a diode (sg13g2_antennanp) beside each partition input and beside each gate that a partition output drives, 802 in all in the so03 top, and the router's antenna repair adds its own where ``check_antennas`` asks for them. Sign-off's antenna check passes at both levels.
+
+The stricter reading of the kit's deck still marks two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows (so03, see *Open items*). The flow since so03 places a diode beside every input pin of each level, inside the partition as well (``clk`` aside, whose wire ends in a buffer at the pin), and those diodes are not in the so03 databases.
+
+The same holds one level up. The top's LEF carries no antenna areas either, so the chip cannot see the gates behind the top's input pins. The diode beside each top input pin from the flow since so03 covers the chip's wire into it. An output pin is driven from inside the top, so the chip's wire from it reaches the driver's diffusion, and the gates it ends on are the chip's own.
+
+SRAM tie-offs
+-------------
+
+The SRAMs sit behind the wrappers ``ppm_sram_2p_512x32``, ``ppm_sram_1p_256x32`` and ``ppm_sram_1p_512x64``. Pins that the design does not drive are tied in the wrappers and reach the macros through tie cells, one per pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - Delay setting, tied high as the SRAM datasheet asks
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - The functional pins are used, and the BIST multiplexer never switches
+   * - Every other ``*_BIST_*`` input, including ``*_BIST_CLK``
+     - 0
+     - Unused
+   * - ``A_BM`` of the single-port SRAMs, ``B_BM`` of the two-port SRAM
+     - all ones
+     - Every write writes the whole word
+   * - Port A of the two-port SRAM: ``A_WEN``, ``A_DIN``, ``A_BM``
+     - 0
+     - Port A only reads (CCDF read)
+   * - Port B of the two-port SRAM: ``B_REN``
+     - 0
+     - Port B only writes (CCDF write); ``B_DOUT`` is left open
+
+The single-port SRAMs take ``A_REN`` as the inverse of ``A_WEN``, so every enabled cycle is a read or a write. No SRAM is reset. Each channel clears its histograms with a sweep after every ``clk`` reset instead.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/ppm_channel`` and ``build/handoff/cygnus_ppm`` from the final databases. It builds no layout, so ``make all`` or ``make signoff`` comes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``LEVEL.gds``
+     - The final GDS. The top's holds the partitions and the SRAMs
+   * - ``LEVEL.lef``
+     - Abstract with the signal pins, obstructions by layer and the supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model at each corner, each written in a session with that corner alone loaded, from the ``func`` SDC without its driving cells and with ``scan_en`` and ``test_mode`` left free, so that the scan paths keep their arcs. The top's model reads the partition's model of the same corner
+   * - ``LEVEL.v``
+     - Final netlist without fill, as sign-off extracted it
+   * - ``LEVEL_physical.v``
+     - Final netlist with every cell, fill included, and the supply connections
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Sign-off's extraction at maximum, nominal and minimum RC. Sign-off scales the capacitances in the SPEF header (``C_UNIT`` 1.12, 1 and 0.88 pF) and leaves the resistances nominal
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as the timer holds them, written by ``write_sdc`` with all three corners loaded. Each port's delay refers to one register's clock pin (``-reference_pin``), chosen as the one nearest the mean arrival at every corner. The files read without the sign-off helper that the project's SDCs source
+
+A flat run reads the top's netlist, links the partitions by their own netlist, and reads the partition's SPEF once for each instance (``read_spef -path u_channel0`` and so on). Timing the so03 databases with the written SDC views gave the same worst setup and hold slack as the project's SDCs within 3 ps at both corners and in both modes.
+
+``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (about 50 s for the partition). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. On the so03 databases it took 1 min 39 s on 4 threads from an empty folder, and it reruns only when the databases, the constraints, the scripts or sign-off's report change.
+
+``make pin-plan`` writes *Cygnus-PPM pin plan* again from the final databases and fails when a port has no pin. ``make handoff-manifest HANDOFF_RUN=NAME`` lists every view with its size, SHA-256, run and commit in the run records.
+
+Open items
+----------
+
+The design is not signed off. These items were open after so03:
+
+- Partition mutants: 23 of 30 caught against a bar of 26. The seven left cannot be reached from the top's ports.
+- Flat timing: ``scan_in[0]`` of ``u_channel3`` arrives at 47.6% of the period against its 45% budget in ``func`` at slow. The pin carries nothing the design uses in that mode. Every other pin of the four instances meets its budget.
+- Strict antenna deck: two gates over the limit inside ``u_channel0`` and ``u_channel2``, as described under *Antennas*.
+- The views above have not been compared with committed copies, since none are committed yet.
