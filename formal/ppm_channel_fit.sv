@@ -73,7 +73,7 @@ module ppm_channel_fit (
                            u_channel.u_db.norm_acq,
                            u_channel.u_db.table_acq,
                            u_channel.u_db.out_acq};
-  wire       rising = |(acq_stages[7:1] & ~acq_stages[6:0]);
+  wire       start_in_flight = |(acq_stages[7:1] & ~acq_stages[6:0]);
   wire [1:0] fill = u_channel.u_queue.fill;
   wire [3:0] step = u_channel.u_engine.step;
   wire       engine_busy = u_channel.u_engine.busy;
@@ -88,10 +88,14 @@ module ppm_channel_fit (
       assert (u_channel.u_engine.engine_free == (step == 4'd15));
     else
       assert (u_channel.u_engine.engine_free);
+
+    // A waiting pulse started no earlier than the load of the pulse in the engine, so at most step
+    // valid slots lie behind its first sample. Only a stop, which holds the flag low until the
+    // channel is idle, resets that distance.
     if (fill != 2'd0) begin
       assert (engine_busy);
       assert (!idle_1 && !idle_2 && !idle_3);
-      assert (!rising);
+      assert (!start_in_flight);
       assert (reference_distance <= {1'b0, step} || stopped);
       if (u_channel.pulse_open)
         assert (!u_channel.u_detect.spaced || stopped);
@@ -99,7 +103,6 @@ module ppm_channel_fit (
     if (engine_busy && u_channel.pulse_open && u_channel.u_detect.spaced)
       assert (start_distance <= {1'b0, step} || stopped);
   end
-
 `endif
 
   // REACHABILITY
