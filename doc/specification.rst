@@ -245,3 +245,91 @@ Scan
 ----
 
 Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+
+Verification
+------------
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+The partition is verified alone by ``tb/ppm_channel_tb.sv``, which drives ``ppm_channel`` at its own ports and is the bench of the partition's sign-off. The top's bench (``tb/cygnus_ppm_tb.sv``) remains the bench of the top level, where it tests the four copies in place. The partition bench judges the ports against the interface note (*Channel partition ports*, *Partition behaviour at its ports*).
+
+The bench runs the channel model of the reference model slot by slot at the partition's pins. Two things that only the partition shows are added to it: a rising ``acq_active`` starts a new acquisition for qualification, and the queue holds two pulses. In every cycle the bench checks:
+
+- ``trace_valid`` and ``trace_data`` 6 cycles after each slot, and the held trace in between;
+- each ``pulse_valid`` exactly 25 cycles after its pulse entered the model's engine, with every field and the age, and ``pulse_data`` held in between;
+- ``cfg_ack`` exactly 4 cycles after each request and at no other time, and ``cfg_rdata`` held between answers;
+- ``chan_idle`` against the idle rule of the interface note;
+- every output at its reset value a quarter cycle after ``rst_n`` falls and in every cycle while it is low.
+
+Register answers are compared with the model, and counters with the model's count in the cycle in which the partition samples them. Most runs end with a readout of all 1,280 histogram words. The request inputs carry random values while ``cfg_sel`` is 0, and ``sample_data`` carries random values in slots without a sample and in its two unused bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``+test=workload``
+     - Random traffic: quiet runs, pulses of 1 to 40 samples, runs with ``sample_valid`` low, gate and acquisition edges. Other thresholds, offset and shifts; random coefficients and both FIR clamps
+   * - ``+test=registers``
+     - Reset values; every writable bit read back; coefficient words at and above ``FIR_TAPS``; all 4,096 words read with full histograms; every read-only, unmapped and ``cfg_addr[11]`` word written while the partition counts; the configuration and ``CLEAR`` words with bit 11 set; counters and status read while counting
+   * - ``+test=gate``
+     - A signal already high when the gate opens; the gate closing on a slot without a sample; gaps inside a pulse; the acquisition ending inside a pulse; a gate outside an acquisition; one-slot gates; ``THRESH_LOW`` above ``THRESH_HIGH``; sparse samples with frequent gate and acquisition edges
+   * - ``+test=queue``
+     - The sequence of design review R1, with no qualified pulse lost; 8-sample pulses in acquisitions 9 slots apart, which fill the queue's second entry and drop a qualified pulse; short acquisitions at random
+   * - ``+test=fit``
+     - Pulses of 5,000 and 66,000 samples (the 4,095-sample fit and the width limit); rising, falling and spiked tops; every shift setting, with bins clamped at both ends
+   * - ``+test=clear``
+     - ``CLEAR`` after traffic; status and counters during the sweep; a second ``CLEAR`` that restarts it; traffic from the first idle cycle after it
+   * - ``+test=reset``
+     - ``rst_n`` asserted in ten phases (idle, acquiring, pulse open, fit running, pulses queued, histogram writes, readout outstanding, clear sweep, the cycle of ``pulse_valid``, the cycle of ``cfg_ack``), with requests and random slots while it is low and in the cycle it rises, and a request in the next cycle; reset values, sweep and readout after each; one reset in test mode
+   * - ``+test=counts``
+     - 610,000 slots of one-sample pulses, seven in eight dropped at a busy engine, so that ``DROPPED`` passes 2^18; every code counts in CCDF bin 0, which passes 2^19
+
+**Long counts.** ``DROPPED`` bit 18 needs 262,144 dropped pulses. A pulse takes two slots at least and the engine admits one every 16 slots, so the fastest sequence drops seven pulses in 16 slots and needs about 600,000 slots. The counts run reaches it by running that long, not by a preload, because the sign-off bench may not reach inside the design and the netlists it also runs have no hierarchy to reach. A CCDF count grows by one per gated slot, so bit 23 of a bin needs 8,388,608 gated slots. At the bench's rate under sign-off's simulator (about 400,000 cycles a second) that is about 21 s, over half of the bench's 40 s limit, which the gate-level and mutant runs repeat. We do not run it, and its mutant survives.
+
+**Results.** Measured with ``signoff run signoff/ppm_channel.toml --only design,bench,coverage,mutants`` on this bench; the earlier figures are those of sign-off run so03 with the top's bench around ``u_channel0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition bench
+     - Top's bench (so03)
+   * - Bench, all runs, RTL simulation
+     - 1.9 s
+     -
+   * - Lines covered
+     - 100%
+     - about 99%
+   * - Branches covered
+     - 99.7%
+     - about 98%
+   * - Mutants caught (bar 26)
+     - 29 of 30
+     - 23 of 30
+   * - Control mutants caught (bar 14)
+     - 16 of 20
+     - 15 of 20
+
+The branch not taken is the saturation of a pulse-histogram count, which needs 2^32 pulses.
+
+The surviving mutants and why no test at the ports catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``ppm_ccdf``: carry into count bit 23 (``&current[22:0]`` stuck at 0)
+     - Needs 2^23 counts in one bin; not run (see *Long counts*).
+   * - ``ppm_pulse_hist``: ``clear_addr[8]`` inverted in ``clear_hist``
+     - Moves the pulse-histogram part of a sweep from its first 256 cycles to its last 256. During a sweep that port would be used only by a fitted pulse or a readout, and neither occurs: no slot is gated during a sweep, the pipeline is empty when one starts (``CLEAR`` needs ``chan_idle``, and reset empties it), and readout needs ``chan_idle``. Every word is still cleared once.
+   * - ``ppm_fir``: ``product_gated`` never reset
+     - It loads ``in_gated``, which is reset, at every clock edge, and ``rst_n`` is low at one rising edge at least, so it is 0 from that edge on as with its reset. Before that edge it reaches only ``chan_idle``, which is held in reset.
+   * - ``ppm_pulse_hist``: ``busy`` never reset
+     - A sequence cut by reset runs its eight steps again afterwards, but only in the first eight cycles of the sweep that follows every reset, where the sweep's writes take the port and ``chan_idle`` is 0 anyway. It then stops in the state that reset gives.
+   * - ``ppm_ccdf``: ``read_request`` stuck at 1 in the upper SRAM's read enable
+     - Adds reads of the upper CCDF SRAM at the last counted bin while the held register address has bit 9 set. Each such word reaches the SRAM data register one cycle after the only cycles in which an update or a readout uses it, so no output changes.
+
+The queue's second entry, which no input at the top can fill (*Pulses*), is filled at the partition's ports by ``+test=queue``, because a one-slot drop of ``acq_active`` restarts qualification there.
