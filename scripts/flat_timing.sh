@@ -1,109 +1,159 @@
 #!/bin/bash
-# Usage: scripts/flat_timing.sh [--estimate]
+# Usage: scripts/flat_timing.sh [--signoff DIR] [--out DIR] [--excerpts DIR]
+#        scripts/flat_timing.sh --estimate PARTITION_DB TOP_DB [--out DIR] [--excerpts DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${FLAT_DIR:-build/checks/flat}
-signoff_dir=${FLAT_SIGNOFF_DIR:-build/signoff}
+signoff_dir=build/signoff
+out=build/checks/flat
+excerpts=""
 estimate=0
-[ "${1:-}" = "--estimate" ] && estimate=1
-verdict=0
-mkdir -p "$out"
 
 stop() {
   echo "FLAT FAIL $*"
   exit 1
 }
 
+while [ $# -gt 0 ]; do
+  case $1 in
+    --signoff) signoff_dir=${2:?}; shift 2 ;;
+    --out) out=${2:?}; shift 2 ;;
+    --excerpts) excerpts=${2:?}; shift 2 ;;
+    --estimate) estimate=1; partition_db=${2:-}; top_db=${3:-}; shift 3 || stop "--estimate takes two databases" ;;
+    *) stop "unknown argument $1" ;;
+  esac
+done
+excerpts=${excerpts:-$out/excerpts}
+mkdir -p "$out" "$excerpts" || stop "cannot write $out or $excerpts"
+rm -f "$out"/*.log "$out"/*.rpt "$out"/*.rpt.paths "$out"/*.budget "$excerpts"/*.txt
+
 for tool in sta openroad; do
   command -v $tool >/dev/null || stop "$tool not found"
 done
 
-latest_db() {
-  for stage in final 9_route 8_grt 7_cts 6_place; do
-    if [ -f "build/$1/$stage.odb" ]; then
-      echo "build/$1/$stage.odb"
-      return
-    fi
-  done
-}
-
-# The SPEF that sign-off extracted for a level at a corner, if any.
-signoff_spef() {
-  ls "$signoff_dir/$1/parasitics/"*"$2"*.spef 2>/dev/null | head -1
-}
+declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 
 # VIEWS
-# Sign-off's netlists and extracted SPEF where both levels have them, else the
-# flow's latest databases with wires estimated from placement.
-mode_of_views=extracted
-for level in ppm_channel cygnus_ppm; do
-  for corner in slow fast; do
-    [ -f "$signoff_dir/$level/layout/final.v" ] && [ -n "$(signoff_spef $level $corner)" ] || mode_of_views=estimated
+# Sign-off's netlists of the final databases and the SPEF that it extracted
+# from them at each corner. A missing view fails the check. Wires estimated
+# from placement are used only when asked for with --estimate.
+if [ $estimate -eq 0 ]; then
+  for level in ppm_channel cygnus_ppm; do
+    [ -s "$signoff_dir/$level/layout/final.v" ] || stop "no sign-off netlist $signoff_dir/$level/layout/final.v"
+    for corner in slow fast; do
+      spef=$signoff_dir/$level/parasitics/${corner_name[$corner]}.spef
+      [ -s "$spef" ] || stop "no sign-off SPEF $spef"
+      grep -m1 -q "^\*DESIGN \"$level\"" "$spef" || stop "$spef is not an extraction of $level"
+    done
   done
-done
-[ $estimate -eq 1 ] && mode_of_views=estimated
-
-if [ $mode_of_views = extracted ]; then
   partition_netlist=$signoff_dir/ppm_channel/layout/final.v
   top_netlist=$signoff_dir/cygnus_ppm/layout/final.v
   tree=1
-  parasitics="extracted by sign-off"
+  parasitics="extracted by sign-off in $signoff_dir"
+  kind=extracted
 else
-  partition_db=$(latest_db ppm_channel)
-  top_db=$(latest_db cygnus_ppm)
-  [ -n "$partition_db" ] || stop "no partition database (build/ppm_channel/6_place.odb or later)"
-  [ -n "$top_db" ] || stop "no top database (build/cygnus_ppm/6_place.odb or later)"
-  abstract=build/ppm_channel/abstract/ppm_channel_slow.lib
+  [ -f "$partition_db" ] || stop "no partition database $partition_db"
+  [ -f "$top_db" ] || stop "no top database $top_db"
+  abstract=$(dirname "$partition_db")/abstract/ppm_channel_slow.lib
   [ -f "$abstract" ] || stop "no partition timing view $abstract"
   mkdir -p "$out/views"
+  rm -f "$out"/views/*
   for level in ppm_channel cygnus_ppm; do
     db=$partition_db
     [ $level = cygnus_ppm ] && db=$top_db
     FLAT_LEVEL=$level FLAT_OUT=$out/views FLAT_DB=$db FLAT_ABSTRACT=$abstract \
       timeout 1200 openroad -no_init -no_splash -threads 4 -exit scripts/flat_timing_views.tcl \
       > "$out/views/$level.log" 2>&1 || stop "views of $level could not be written (see $out/views/$level.log)"
+    [ -s "$out/views/$level.v" ] && [ -s "$out/views/$level.spef" ] || stop "views of $level are missing in $out/views"
   done
   partition_netlist=$out/views/ppm_channel.v
   top_netlist=$out/views/cygnus_ppm.v
   # A tree exists from the clock tree stage on, at both levels.
   tree=1
   for db in "$partition_db" "$top_db"; do
-    case $(basename "$db") in 6_place.odb) tree=0 ;; esac
+    case $(basename "$db") in 2_*|3_*|4_*|5_*|6_*) tree=0 ;; esac
   done
-  parasitics="ESTIMATED from placement, not extracted ($partition_db, $top_db)"
+  parasitics="ESTIMATED from placement of $partition_db and $top_db, not extracted"
+  kind=ESTIMATED
 fi
-echo "FLAT views: $mode_of_views; partition $partition_netlist, top $top_netlist"
+echo "FLAT views: partition $partition_netlist, top $top_netlist, parasitics $parasitics" | tee "$excerpts/summary.txt"
 
 # TIMING
-# One session for each mode and corner.
+# One session for each mode and corner. Setup is judged at the slow corner,
+# hold at both.
+verdict=0
 for mode in func shift; do
   for corner in slow fast; do
-    if [ $mode_of_views = extracted ]; then
-      partition_spef=$(signoff_spef ppm_channel $corner)
-      top_spef=$(signoff_spef cygnus_ppm $corner)
+    if [ $estimate -eq 0 ]; then
+      partition_spef=$signoff_dir/ppm_channel/parasitics/${corner_name[$corner]}.spef
+      top_spef=$signoff_dir/cygnus_ppm/parasitics/${corner_name[$corner]}.spef
     else
       partition_spef=$out/views/ppm_channel.spef
       top_spef=$out/views/cygnus_ppm.spef
     fi
+    checks="setup hold"
+    [ $corner = fast ] && checks=hold
     log=$out/${mode}_$corner.log
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_PARASITICS="$parasitics" FLAT_TREE=$tree \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECKS=$checks FLAT_PARASITICS="$parasitics" FLAT_TREE=$tree \
     FLAT_PARTITION_NETLIST=$partition_netlist FLAT_TOP_NETLIST=$top_netlist \
     FLAT_PARTITION_SPEF=$partition_spef FLAT_TOP_SPEF=$top_spef \
     FLAT_SDC=constraints/cygnus_ppm_$mode.sdc FLAT_REPORT=$out/${mode}_$corner.rpt \
+    FLAT_BUDGET=$out/${mode}_$corner.budget FLAT_EXCERPTS=$excerpts \
       timeout 1800 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?
     grep '^FLAT' "$log"
     if [ $status -ne 0 ]; then
       verdict=1
-      grep -q '^FLAT FAIL' "$log" || echo "FLAT FAIL $mode $corner: the session ended with status $status (see $log)"
+      if ! grep -q '^FLAT FAIL' "$log"; then
+        echo "FLAT FAIL $mode $corner: the session ended with status $status (see $log)"
+        tail -5 "$log"
+      fi
+    elif ! grep -q "^FLAT DONE $mode $corner" "$log"; then
+      verdict=1
+      echo "FLAT FAIL $mode $corner: the session ended before its last step (see $log)"
     fi
   done
 done
 
+# BUDGET TABLES
+# The rows of the slow and fast sessions of a mode side by side, one row a
+# pin of every instance.
+for mode in func shift; do
+  slow=$out/${mode}_slow.budget
+  fast=$out/${mode}_fast.budget
+  if [ ! -s "$slow" ] || [ ! -s "$fast" ]; then
+    verdict=1
+    echo "FLAT FAIL budget table $mode: a session wrote no budget rows"
+    continue
+  fi
+  awk -v mode=$mode -v kind=$kind '
+    FNR == 1 { file++ }
+    $1 == "period" { period = $2; next }
+    file == 1 { order[++count] = $1; slow[$1] = $0; next }
+    { fast[$1] = $0 }
+    END {
+      printf "Partition budgets in %s mode, %s parasitics. Setup at slow_1p08V_125C in %% of the %.3f ns period, hold in ns,\n", mode, kind, period
+      printf "both from the mean clock arrival at the instance'"'"'s flops. Inputs arrive by 45%% and outputs by 35%%; at hold, nothing\n"
+      printf "arrives before 0 and nothing is needed after it.\n\n"
+      printf "%-28s %-6s %9s %9s %10s %10s %10s %10s  %s\n", "pin", "dir", "arrival%", "needed%", "early slow", "hold slow", "early fast", "hold fast", "result"
+      for (i = 1; i <= count; i++) {
+        pin = order[i]
+        split(slow[pin], s, " ")
+        if (!(pin in fast)) { printf "%-28s missing in the fast session\n", pin; bad++; continue }
+        split(fast[pin], f, " ")
+        result = (s[7] == "met" && f[7] == "met") ? "met" : (s[7] == "met" ? f[7] : s[7])
+        if (result != "met" && result != "constant" && result != "unread") bad++
+        printf "%-28s %-6s %9s %9s %10s %10s %10s %10s  %s\n", pin, s[2], s[3], s[4], s[5], s[6], f[5], f[6], result
+      }
+      printf "\n%d pins, %d missed\n", count, bad
+    }' "$slow" "$fast" > "$excerpts/budget_$mode.txt" || { verdict=1; echo "FLAT FAIL budget table $mode could not be written"; }
+done
+
+grep -h '^FLAT' "$out"/*.log >> "$excerpts/summary.txt"
 if [ $verdict -eq 0 ]; then
-  echo "FLAT PASS every mode and corner ($mode_of_views parasitics)"
+  echo "FLAT PASS every mode and corner ($kind parasitics)" | tee -a "$excerpts/summary.txt"
 else
-  echo "FLAT FAIL see the lines above ($mode_of_views parasitics)"
+  echo "FLAT FAIL see the lines above ($kind parasitics)" | tee -a "$excerpts/summary.txt"
 fi
+[ $estimate -eq 0 ] || echo "FLAT note: an estimate run is no sign-off of flat timing" | tee -a "$excerpts/summary.txt"
 exit $verdict

@@ -2,6 +2,8 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set parasitics $::env(FLAT_PARASITICS)   ;# how the SPEF files were made, for the log
 set tree_built $::env(FLAT_TREE)
+set checks $::env(FLAT_CHECKS)
+set excerpts $::env(FLAT_EXCERPTS)
 set label "$mode $corner"
 set failures 0
 
@@ -33,11 +35,63 @@ if {[llength $partitions] != 4} {
 }
 
 # PARASITICS
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach instance $partitions {
-    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+# Every driver with a load must be annotated, since a SPEF cut short can still
+# be read. Drivers of unloaded nets (clock tree dummy loads, unused SRAM
+# outputs and ports) have no wire to extract.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $partitions {
+  read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
+proc load_count {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
   }
+  $iterator finish
+  return $count
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set found [lsearch -all -inline -regexp $annotation {^Found \d+ (partially )?unannotated drivers\.$}]
+if {[llength $found] != 2 || ![regexp {^Found (\d+) unannotated} [lindex $found 0] -> unannotated]
+    || ![regexp {^Found (\d+) partially} [lindex $found 1] -> partial]} {
+  verdict 0 parasitics "the annotation report cannot be read: [join [lrange $annotation 0 3] { / }]"
+  exit 1
+}
+set floating 0
+set missing {}
+foreach line $annotation {
+  # A driver's line is indented by one space, its unannotated loads by two.
+  if {$line eq "" || [string match Found* $line] || [regexp {^  \S} $line]} continue
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    verdict 0 parasitics "unparsed line in the annotation report: $line"
+    exit 1
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    verdict 0 parasitics "the annotation report names $name, which is no pin"
+    exit 1
+  }
+  if {[load_count $pin]} {
+    lappend missing $name
+  } else {
+    incr floating
+  }
+}
+if {$floating + [llength $missing] != $unannotated + $partial} {
+  verdict 0 parasitics "the annotation report lists [expr {$floating + [llength $missing]}] drivers for $unannotated and $partial"
+  exit 1
+}
+verdict [expr {![llength $missing]}] parasitics [format "%d loaded drivers without full parasitics%s, %d unloaded left out" \
+  [llength $missing] [expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }])" : ""}] $floating]
+if {[llength $missing]} {
+  exit 1
 }
 
 # CONSTRAINTS
@@ -54,16 +108,20 @@ puts [format "FLAT %s: parasitics %s, %s clocks, %d partition instances" $label 
   [expr {$tree_built ? "propagated" : "ideal (no clock tree in the databases)"}] [llength $partitions]]
 
 # SLACK
+# The worst path of each path group goes to the excerpt, five to the report.
 set report [open $::env(FLAT_REPORT) w]
+set excerpt $excerpts/paths_${mode}_$corner.txt
+file delete $excerpt $::env(FLAT_REPORT).paths
 foreach {check side} {setup max hold min} {
+  if {$check ni $checks} continue
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   set count [sta::endpoint_violation_count $side]
   verdict [expr {$worst >= 0}] $check [format "WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $worst $total $count]
   puts $report "$check WNS $worst TNS $total failing $count"
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap} -digits 3 >> $::env(FLAT_REPORT).paths
+  report_checks -path_delay $side -fields {slew cap} -digits 3 >> $excerpt
 }
-report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $::env(FLAT_REPORT).paths
-report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 >> $::env(FLAT_REPORT).paths
 
 # CLOCK ARRIVAL BY LEVEL
 # Latency of every register clock pin, from the sign-off procedure that the SDC
@@ -77,6 +135,8 @@ proc stats {values} {
 }
 
 set mean_latency {}
+set clock_excerpt [open $excerpts/clock_${mode}_$corner.txt w]
+puts $clock_excerpt "Clock arrival at register clock pins, $label, in ns from the clock port"
 if {$tree_built} {
   set groups {}
   dict for {clock pins} [::clock_arrival::latencies] {
@@ -103,17 +163,41 @@ if {$tree_built} {
       [llength [dict get $groups $key]] $low $high $mean [expr {$high - $low}]]
     puts "FLAT clock $label: $line"
     puts $report "clock $line"
+    puts $clock_excerpt $line
+  }
+
+  # Spread across the levels: every clk flop of the flat design, and the
+  # partitions' means against the top's.
+  set all_flops {}
+  dict for {key values} $groups {
+    if {[lindex $key 0] eq "clk" && [lindex $key 2] eq "flop"} { lappend all_flops {*}$values }
+  }
+  foreach level [concat top $partitions] {
+    if {![dict exists $mean_latency clk $level]} {
+      verdict 0 clock "no clk flop found at $level"
+    }
+  }
+  if {[llength $all_flops]} {
+    lassign [stats $all_flops] low mean high
+    set line [format "clk flops of both levels: %d, latency %.3f to %.3f ns, mean %.3f, spread %.3f" \
+      [llength $all_flops] $low $high $mean [expr {$high - $low}]]
+    puts "FLAT clock $label: $line"
+    puts $clock_excerpt $line
   }
   foreach instance $partitions {
     if {[dict exists $mean_latency clk top] && [dict exists $mean_latency clk $instance]} {
       set offset [expr {[dict get $mean_latency clk $instance] - [dict get $mean_latency clk top]}]
-      puts [format "FLAT clock %s: %s flops %.3f ns after the top's flops (means)" $label $instance $offset]
+      set line [format "%s flops %.3f ns after the top's flops (means)" $instance $offset]
+      puts "FLAT clock $label: $line"
       puts $report [format "offset %s %.3f" $instance $offset]
+      puts $clock_excerpt $line
     }
   }
 } else {
   puts "FLAT clock $label: insertion delay and skew not measured, since the clocks are ideal"
+  puts $clock_excerpt "not measured, since the clocks are ideal (no clock tree in the databases)"
 }
+close $clock_excerpt
 
 # PARTITION BUDGETS
 # At every pin of every instance, the budget point (45% of the period for an
@@ -170,8 +254,17 @@ proc pin_times {pin side} {
 }
 
 puts $report "pin direction arrival_max_pct required_max_pct arrival_min_ns required_min_ns"
+set rows [open $::env(FLAT_BUDGET) w]
+puts $rows "period $period"
+set setup_judged [expr {"setup" in $checks}]
 foreach instance $partitions {
-  set reference [expr {[dict exists $mean_latency clk $instance] ? [dict get $mean_latency clk $instance] : 0.0}]
+  set reference 0.0
+  if {[dict exists $mean_latency clk $instance]} {
+    set reference [dict get $mean_latency clk $instance]
+  } elseif {$tree_built} {
+    verdict 0 "budget $instance" "no mean flop clock arrival to count from"
+    continue
+  }
   set worst [dict create]
   set misses {}
   set constant 0
@@ -185,10 +278,12 @@ foreach instance $partitions {
     set leaves [inner_pins $pin $instance $direction]
     if {![llength $leaves]} {
       lappend unread $port
+      puts $rows "$instance/$port $direction - - - - unread"
       continue
     }
     if {[sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
       incr constant
+      puts $rows "$instance/$port $direction - - - - constant"
       continue
     }
     set late_arrival ""
@@ -206,6 +301,7 @@ foreach instance $partitions {
     }
     if {$late_arrival eq ""} {
       lappend untimed $port
+      puts $rows "$instance/$port $direction - - - - untimed"
       continue
     }
     incr timed
@@ -226,9 +322,18 @@ foreach instance $partitions {
       }
     }
     set limit [expr {100.0 * $point / $period}]
-    if {$arrival_pct > $limit || $required_pct < $limit || $early_arrival < 0 || $early_required > 0} {
+    set setup_missed [expr {$setup_judged && ($arrival_pct > $limit || $required_pct < $limit)}]
+    set hold_missed [expr {$early_arrival < 0 || $early_required > 0}]
+    if {$setup_missed || $hold_missed} {
       lappend misses [format "%s (%s: arrives %.1f%%, needed by %.1f%%, early %.3f ns, hold %.3f ns)" \
         $port $direction $arrival_pct $required_pct $early_arrival $early_required]
+    }
+    set result [expr {$setup_missed && $hold_missed ? "missed" : $setup_missed ? "setup_missed" : $hold_missed ? "hold_missed" : "met"}]
+    if {$setup_judged} {
+      puts $rows [format "%s/%s %s %.1f %.1f %.3f %.3f %s" $instance $port $direction $arrival_pct $required_pct \
+        $early_arrival $early_required $result]
+    } else {
+      puts $rows [format "%s/%s %s - - %.3f %.3f %s" $instance $port $direction $early_arrival $early_required $result]
     }
   }
 
@@ -241,9 +346,13 @@ foreach instance $partitions {
     lassign [dict get $worst "$direction early arrival"] early_arrival early_port
     lassign [dict get $worst "$direction early required"] early_required hold_port
     set failed [lsearch -all -inline -glob $misses "* ($direction:*"]
-    set text [format "at %.0f%%, latest arrival %.1f%% (%s), earliest required %.1f%% (%s), earliest arrival %.3f ns (%s), latest hold %.3f ns (%s)" \
-      [expr {100.0 * [dict get $budget_points $direction] / $period}] $arrival_pct $arrival_port \
-      $required_pct $required_port $early_arrival $early_port $early_required $hold_port]
+    set text [format "earliest arrival %.3f ns (%s), latest hold %.3f ns (%s)" \
+      $early_arrival $early_port $early_required $hold_port]
+    if {$setup_judged} {
+      set text [format "at %.0f%%, latest arrival %.1f%% (%s), earliest required %.1f%% (%s), %s" \
+        [expr {100.0 * [dict get $budget_points $direction] / $period}] $arrival_pct $arrival_port \
+        $required_pct $required_port $text]
+    }
     if {[llength $failed]} {
       append text "; [llength $failed] missed: [join [lrange $failed 0 4] {; }]"
     }
@@ -254,5 +363,7 @@ foreach instance $partitions {
   }
 }
 close $report
+close $rows
 
+puts "FLAT DONE $label, $failures failed"
 exit [expr {$failures > 0}]
