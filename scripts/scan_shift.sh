@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/scan_shift.sh [partition.odb top.odb]
+# Usage: scripts/scan_shift.sh PARTITION_DB TOP_DB
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,25 +16,17 @@ stop() {
   exit 1
 }
 
-# The latest stage that the flow has written for a level.
-latest_db() {
-  for stage in final 9_route 8_grt 7_cts 6_place; do
-    if [ -f "build/$1/$stage.odb" ]; then
-      echo "build/$1/$stage.odb"
-      return
-    fi
-  done
-}
-
 for tool in openroad iverilog vvp; do
   command -v $tool >/dev/null || stop "$tool not found"
 done
+[ -n "${PDK_ROOT:-}" ] || stop "PDK_ROOT is not set"
 
-partition_db=${1:-$(latest_db ppm_channel)}
-top_db=${2:-$(latest_db cygnus_ppm)}
-[ -f "$partition_db" ] || stop "no partition database (build/ppm_channel/6_place.odb or later)"
-[ -f "$top_db" ] || [ "${SCAN_LEVELS:-}" = ppm_channel ] || stop "no top database (build/cygnus_ppm/6_place.odb or later)"
-mkdir -p "$out/ppm_channel" "$out/cygnus_ppm"
+partition_db=${1:-}
+top_db=${2:-}
+[ -f "$partition_db" ] || stop "no partition database '$partition_db'"
+[ -f "$top_db" ] || [ "${SCAN_LEVELS:-}" = ppm_channel ] || stop "no top database '$top_db'"
+mkdir -p "$out/ppm_channel" "$out/cygnus_ppm" || stop "cannot write $out"
+rm -f "$out"/ppm_channel/* "$out"/cygnus_ppm/*
 
 # CELL MODELS
 # In a zero-delay simulation a flop behind more clock buffers or a clock gate
@@ -83,7 +75,11 @@ trace() {
   scan_flops=$(awk '$1 == "scan_flops" { print $2 }' "$out/$level/chains.txt")
   unchained=$(awk '$1 == "unchained" { print $2 }' "$out/$level/chains.txt")
   plain=$(awk '$1 == "plain_flops" { print $2 }' "$out/$level/chains.txt")
-  if [ "$unchained" -eq 0 ] && [ "$plain" -eq 0 ]; then
+  [[ "$scan_flops $unchained $plain" =~ ^[0-9]+\ [0-9]+\ [0-9]+$ ]] || {
+    echo "SCAN FAIL $level: the flop counts in $out/$level/chains.txt cannot be read"
+    return 1
+  }
+  if [ "$scan_flops" -gt 0 ] && [ "$unchained" -eq 0 ] && [ "$plain" -eq 0 ]; then
     echo "SCAN PASS $level flops: $scan_flops scan flops, all on a chain"
   else
     fail "$level flops: $unchained scan flops on no chain, $plain flops without scan ($(grep -E '^(unchained|plain_flops)' "$out/$level/chains.txt" | tr '\n' ' '))"
@@ -91,8 +87,9 @@ trace() {
 
   # The longest chain sets the shift time, so the chains of one clock may
   # differ by at most 2% of the longest.
-  local clock count shortest longest
+  local clock count shortest longest clocks=0
   while read -r clock count shortest longest; do
+    clocks=$((clocks + 1))
     local line="$level balance on $clock: $count chains of $shortest to $longest flops"
     if [ "$clock" != none ] && [ $((50 * (longest - shortest))) -le "$longest" ]; then
       echo "SCAN PASS $line"
@@ -105,6 +102,7 @@ trace() {
       if (!($3 in shortest) || $4 < shortest[$3]) shortest[$3] = $4
     }
     END { for (clock in count) print clock, count[clock], shortest[clock], longest[clock] }' "$out/$level/chains.txt")
+  [ $clocks -gt 0 ] || fail "$level balance: no chain has a clock in $out/$level/chains.txt"
 }
 
 # Compile and shift one level, then judge each chain.
@@ -117,14 +115,26 @@ shift_level() {
   timeout 3600 vvp -n "$out/$level/shift.vvp" $(plusargs "$out/$level") > "$out/$level/shift.log" 2>&1 \
     || { tail -20 "$out/$level/shift.log"; return 1; }
   grep -q '^SCAN DONE' "$out/$level/shift.log" || { tail -20 "$out/$level/shift.log"; return 1; }
-  while read -r _ _ chain _ length _ measured _ checked _ mismatches _ unknown; do
-    local line="$level chain $chain: length $length, pattern out after $measured cycles, $checked bits checked, $mismatches wrong, $unknown unknown"
-    if [ "$measured" = "$length" ] && [ "$mismatches" = 0 ] && [ "$unknown" = 0 ]; then
-      echo "SCAN PASS $line"
+
+  # One line for each traced chain, in the bench's exact format.
+  local expected judged=0
+  expected=$(grep -c '^chain ' "$out/$level/chains.txt")
+  while read -r line; do
+    if [[ ! "$line" =~ ^SCAN\ CHAIN\ ([0-9]+)\ length\ ([0-9]+)\ measured\ (-?[0-9]+)\ checked\ ([0-9]+)\ mismatches\ ([0-9]+)\ unknown\ ([0-9]+)$ ]]; then
+      fail "$level: unparsed line in $out/$level/shift.log: $line"
+      continue
+    fi
+    local chain=${BASH_REMATCH[1]} length=${BASH_REMATCH[2]} measured=${BASH_REMATCH[3]}
+    local checked=${BASH_REMATCH[4]} mismatches=${BASH_REMATCH[5]} unknown=${BASH_REMATCH[6]}
+    judged=$((judged + 1))
+    local text="$level chain $chain: length $length, pattern out after $measured cycles, $checked bits checked, $mismatches wrong, $unknown unknown"
+    if [ "$measured" = "$length" ] && [ "$checked" -gt 0 ] && [ "$mismatches" = 0 ] && [ "$unknown" = 0 ]; then
+      echo "SCAN PASS $text"
     else
-      fail "$line"
+      fail "$text"
     fi
   done < <(grep '^SCAN CHAIN' "$out/$level/shift.log")
+  [ "$judged" -eq "$expected" ] || fail "$level: $judged chains judged in the simulation, $expected traced"
 }
 
 # PARTITION
