@@ -4,6 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${FORMAL_OUT:-$root/build/formal}
+mkdir -p "$out" && out=$(cd "$out" && pwd)
 tasks="prove cover bound_zero free_start free_spacing"
 if [ "${1:-}" = "--z3" ]; then
   tasks="$tasks prove_z3"

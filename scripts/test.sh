@@ -36,6 +36,7 @@ step signoff_ppm_channel \
 step signoff_cygnus_ppm \
   signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/cygnus_ppm"
 step xprop scripts/run_xprop.sh
+step formal_fit_queue formal/run.sh
 step ci_place make ci-place THREADS="$JOBS"
 
 # The top's early run reads the partition's Liberty from its abstract, so that paths through the partition's pins are
