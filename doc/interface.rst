@@ -212,7 +212,7 @@ The partition is delivered as a hardened block of its own, so its behaviour is g
 
 **Trace and pulses.** ``trace_valid`` in cycle t + 6 equals ``sample_valid`` of slot t, and ``trace_data`` holds the last corrected sample while ``trace_valid`` is 0. A pulse enters the fit engine in its end slot when the engine is free and the queue empty, else in the slot in which the engine takes it from the queue. ``pulse_valid`` is high exactly 25 cycles after the slot in which the pulse entered the engine. ``pulse_data`` holds the last pulse's fields until the next ``pulse_valid``.
 
-**Acquisitions and the queue.** At the partition an acquisition is a run of slots with ``acq_active`` 1, and qualification starts afresh in each one. A single slot with ``acq_active`` 0 therefore ends an open pulse and lets the next pulse qualify on its 8 samples alone. The queue holds two pulses. A qualified pulse that ends while the engine is busy and both entries are taken is dropped and counted in ``DROPPED``. The density rule keeps the queue from filling as long as ``acq_active`` rises only while ``chan_idle`` is 1, which the top ensures, because ``START`` is refused otherwise. Without that, 8-sample pulses in acquisitions 9 slots apart, each ended by the slot with ``acq_active`` 0, fill the queue: from an idle engine the fourth pulse takes the second entry and the sixth is dropped.
+**Acquisitions and the queue.** At the partition an acquisition is a run of slots with ``acq_active`` 1, and qualification starts afresh in each one. A single slot with ``acq_active`` 0 therefore ends an open pulse and lets the next pulse qualify on its 8 samples alone. The queue holds two pulses. A qualified pulse that ends while the engine is busy and both entries are taken is dropped and counted in ``DROPPED``. The density rule keeps the queue from filling as long as ``acq_active`` rises only while the partition is idle, which the top ensures, because it accepts ``START`` only while every ``chan_idle`` is 1 and no acquisition runs. Without that, 8-sample pulses in acquisitions 9 slots apart, each ended by the slot with ``acq_active`` 0, fill the queue: from an idle engine the fourth pulse takes the second entry and the sixth is dropped.
 
 **Registers.** The word map is that of the channel registers under *Registers*, with ``cfg_addr`` as the word address, and one more word:
 
@@ -296,7 +296,7 @@ A pulse is *qualified* when it has at least 8 samples and its first sample comes
 
 - it enters the engine at once if the engine is free and the queue is empty;
 - else, if qualified, it joins the queue;
-- else it is dropped and counted in ``DROPPED``. (A qualified pulse that found the queue full would be dropped and counted too; the density rule makes that impossible.)
+- else it is dropped and counted in ``DROPPED``. (A qualified pulse that found the queue full would be dropped and counted too. Through the top the density rule makes that impossible, since ``START`` needs every channel idle; see *Acquisitions and the queue* for the partition on its own.)
 
 Every pulse that enters the engine is fitted, counted in the histograms and gives one descriptor. Pulses leave a channel in the order they entered the engine.
 

@@ -120,7 +120,7 @@ Pulses
 
 **Densest case.** Qualified pulses start at least 16 slots apart and last at least 8, so their ends can be 9 slots apart (lengths 15 then 8), and n ends take no fewer than 16(n-2)+9 slots for n of 2 or more. The fit engine holds a pulse for exactly 16 slots. Suppose a non-qualified pulse has just entered the engine when a run of qualified pulses starts. Pulse k of the run then enters the engine no later than 16k slots after the first end, while pulse k+1 ends no earlier than 16(k-1)+9 slots after it. So at any end at most two qualified pulses wait, and the two-entry queue never overflows. This is why a non-qualified pulse may enter the engine only when the engine is free and the queue is empty.
 
-That bound counts the pulse in the engine as waiting. A closer look shows that at most one pulse ever sits in the queue: a pulse that follows an admitted non-qualified pulse starts after its end slot, so it ends no earlier than 9 slots later, and the next qualified pulse ends at least 16 slots after that, when the engine is free again. The testbench's model agrees over 200,000 random sequences. The queue keeps its second entry as the plan sized it, but that entry is never filled under the rule, so its logic cannot be exercised from the ports (see the mutation results in the run records). Without the qualification, noise pulses 9 slots apart would fill the queue and push out a qualified pulse (design review R1).
+That bound counts the pulse in the engine as waiting. A closer look shows that at most one pulse ever sits in the queue as long as ``acq_active`` rises only on an idle channel, which the top ensures by accepting ``START`` only while every ``chan_idle`` is 1. A pulse that follows an admitted non-qualified pulse starts after its end slot, so it ends no earlier than 9 slots later, and the next qualified pulse ends at least 16 slots after that, when the engine is free again. A k-induction proof over the partition's RTL shows this bound of one waiting pulse for every input at the partition's ports under that rule, with the thresholds and every register setting left free (``formal/run.sh``, which also shows the bound failing without the rule and without the spacing, and runs at every landing). The partition itself accepts ``acq_active`` rising at any time, and a restart while a pulse waits starts the spacing afresh. Eight-sample pulses in acquisitions 9 slots apart then fill the second entry and, from the sixth pulse on, drop qualified pulses, as the partition's bench shows (``+test=queue``). The second entry therefore serves the partition's port contract, although no input through the top reaches it, which is why the top's bench cannot exercise its logic. Without the qualification, noise pulses 9 slots apart would fill the queue and push out a qualified pulse (design review R1).
 
 **Fit engine.** The detector accumulates, per pulse, the sample count, S0 = sum of codes over the first 4,095 samples, the droop numerator (Nf-1) S0 - 2 S1 (one 12 x 10 product a sample, added a slot later so that the threshold compare is not in front of the accumulator), the divisor Nf (Nf+1) built up as samples arrive, the peak over all samples, and the pulse's age in cycles. At the pulse's end these are captured into the queue. The engine computes ``top`` (a rounded mean), ``droop`` (the fall of the least-squares line across the pulse), ``overshoot`` and ``width`` as the interface note defines them, with two non-restoring dividers side by side: two preparation steps, twelve divider steps and an output step, so the engine is free in its sixteenth cycle. The limit of 4,095 samples keeps the droop numerator at 38 bits and the divider to 12 quotient bits. A pulse that goes straight into the engine gives ``pulse_valid`` 25 cycles after its end slot was at the partition's pins.
 
