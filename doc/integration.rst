@@ -269,7 +269,7 @@ Views
 
 A flat run reads the top's netlist, links the partitions by their own netlist, and reads the partition's SPEF once for each instance (``read_spef -path u_channel0`` and so on). Timing the so03 databases with the written SDC views gave the same worst setup and hold slack as the project's SDCs within 3 ps at both corners and in both modes.
 
-``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (about 50 s for the partition). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. On the so03 databases it took 1 min 39 s on 4 threads from an empty folder, and it reruns only when the databases, the constraints, the scripts or sign-off's report change.
+``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (50 s for the partition and 37 s for the top on the so03 databases, 3 min 17 s for both levels in all). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. On the so03 databases it took 1 min 39 s on 4 threads from an empty folder, and it reruns only when the databases, the constraints, the scripts or sign-off's report change. Two builds from the same databases gave identical views, but for the date line of the SPEF files when the extraction was run again.
 
 ``make pin-plan`` writes *Cygnus-PPM pin plan* again from the final databases and fails when a port has no pin. ``make handoff-manifest HANDOFF_RUN=NAME`` lists every view with its size, SHA-256, run and commit in the run records.
 
