@@ -286,7 +286,7 @@ Register answers are compared with the model, and counters with the model's coun
    * - ``+test=counts``
      - 610,000 slots of one-sample pulses, seven in eight dropped at a busy engine, so that ``DROPPED`` passes 2^18; every code counts in CCDF bin 0, which passes 2^19
 
-**Long counts.** ``DROPPED`` bit 18 needs 262,144 dropped pulses. A pulse takes two slots at least and the engine admits one every 16 slots, so the fastest sequence drops seven pulses in 16 slots and needs about 600,000 slots. The counts run reaches it by running that long, not by a preload, because the sign-off bench may not reach inside the design and the netlists it also runs have no hierarchy to reach. A CCDF count grows by one per gated slot, so bit 23 of a bin needs 8,388,608 gated slots. At the bench's rate under sign-off's simulator (about 400,000 cycles a second) that is about 21 s, over half of the bench's 40 s limit, which the gate-level and mutant runs repeat. We do not run it, and its mutant survives.
+**Long counts.** ``DROPPED`` bit 18 needs 262,144 dropped pulses. A pulse takes two slots at least and the engine admits one every 16 slots, so the fastest sequence drops seven pulses in 16 slots and needs about 600,000 slots. The counts run reaches it by running that long, not by a preload, because the sign-off bench may not reach inside the design and the netlists it also runs have no hierarchy to reach. A CCDF count grows by one per gated slot, so bit 23 of a bin needs 8,388,608 gated slots. At the counts run's rate under sign-off's simulator (617,000 cycles in 1.1 s) that is about 16 s, eight times the rest of the bench together and 40% of its 40 s limit, which the gate-level and mutant runs repeat. We do not run it, and its mutant survives.
 
 **Results.** Measured with ``signoff run signoff/ppm_channel.toml --only design,bench,coverage,mutants`` on this bench; the earlier figures are those of sign-off run so03 with the top's bench around ``u_channel0``.
 
