@@ -249,10 +249,14 @@ all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the target fails if any of them failed. Only
-# the top draws TopMetal2, and its GDS holds the partitions' too.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# the top draws TopMetal2, and its GDS holds the partitions' too. The strict
+# antenna deck reads the top's GDS alone for the same reason: a partition's
+# nets are joined to the top's wires there, as they are fabricated.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
+# FLAT_EXCERPTS=DIR writes the flat timing excerpts there.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
+FLAT_EXCERPTS ?=
 .PHONY: signoff
 signoff: all
 	@failed=0; \
@@ -261,14 +265,14 @@ signoff: all
 	run signoff run signoff/cygnus_ppm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm; \
 	run scripts/run_xprop.sh; \
 	run scripts/scan_shift.sh $(ppm_channel_DIR)/final.odb $(cygnus_ppm_DIR)/final.odb; \
-	run scripts/flat_timing.sh; \
+	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)); \
 	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel/report.json \
 	  --top $(SIGNOFF_OUT)/cygnus_ppm/report.json; \
-	for level in ppm_channel cygnus_ppm; do \
-	  run env FLOORPLAN_DB=build/$$level/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    scripts/check_floorplan.tcl; \
+	for db in $(ppm_channel_DIR)/final.odb $(cygnus_ppm_DIR)/final.odb; do \
+	  run env FLOORPLAN_DB=$$db openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	done; \
-	run scripts/check_tm2_spacing.py build/cygnus_ppm/final.gds; \
+	run scripts/check_tm2_spacing.py $(cygnus_ppm_DIR)/final.gds; \
+	run env ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $(cygnus_ppm_DIR)/final.gds cygnus_ppm; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
