@@ -34,6 +34,7 @@ ABSTRACT_STAGE ?= final
 # carries the setup side of each pin's budget, the fast view the hold side.
 BUDGET_VIEWS   = $(ABSTRACT_DIR)/ppm_channel_slow_budget.lib $(ABSTRACT_DIR)/ppm_channel_fast_budget.lib
 BUDGET_PERIOD := $(shell sed -n 's/^create_clock .*-period \([0-9.]*\) .*/\1/p' constraints/ppm_channel_func.sdc)
+BUDGET_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' constraints/cygnus_ppm_func.sdc)
 
 # KIT VIEWS FOR THE STREAM
 KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -224,13 +225,13 @@ $(ABSTRACT) &: $(ppm_channel_DIR)/stamps/abstract.sha
 	    | tee $(ppm_channel_DIR)/logs/12_abstract_$$corner.log; \
 	done
 
-$(ABSTRACT_DIR)/ppm_channel_slow_budget.lib: $(ABSTRACT_DIR)/ppm_channel_slow.lib constraints/ppm_channel_budget.tcl \
+$(ABSTRACT_DIR)/ppm_channel_slow_budget.lib: $(ABSTRACT_DIR)/ppm_channel_slow.lib constraints/ppm_channel_budget.tcl constraints/cygnus_ppm_func.sdc \
     $(SCRIPTS)/budget_view.tcl
-	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) max $@
+	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) $(BUDGET_UNCERTAINTY) max $@
 
-$(ABSTRACT_DIR)/ppm_channel_fast_budget.lib: $(ABSTRACT_DIR)/ppm_channel_fast.lib constraints/ppm_channel_budget.tcl \
+$(ABSTRACT_DIR)/ppm_channel_fast_budget.lib: $(ABSTRACT_DIR)/ppm_channel_fast.lib constraints/ppm_channel_budget.tcl constraints/cygnus_ppm_func.sdc \
     $(SCRIPTS)/budget_view.tcl
-	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) min $@
+	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) $(BUDGET_UNCERTAINTY) min $@
 
 .PHONY: abstract-ppm_channel
 abstract-ppm_channel: $(ABSTRACT) $(BUDGET_VIEWS)

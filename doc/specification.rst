@@ -237,7 +237,7 @@ Partition budgets
 
 The partition is timed on its own against a budget at every pin, and the top is implemented against the same budget, so that either level can change without the other. Budgets are fractions of the period counted from the mean clock arrival at the partition's registers. The top gets 45% of the period to bring an input to the pin, and the partition 35% to bring an output from its register to the pin. The rest of each path belongs to the partition inside (inputs) or to the top's wire (outputs). The worst case is a west partition's trace output, which crosses about 2 mm to the east pins. Every hold figure is 0: an input may change as soon as the partition's registers are clocked, and an output may change at that moment too. The budget file (``constraints/ppm_channel_budget.tcl``) gives each port's figure with its reason, and both partition SDCs source it.
 
-The top's flow does not read the partition's own timing view. It reads a budgeted view written from it, in which each input's setup and hold and each output's clock-to-pin delay are the budget's figures. The slow view carries the setup side of each budget and the fast view the hold side. Placement, clock-tree and route repair at the top then hold every pin of all four instances to its budget, with the setup uncertainty as margin. Sign-off of the top reads the partition's own views, and flat timing across both levels checks every budget at all four instances.
+The top's flow does not read the partition's own timing view. It reads a budgeted view written from it, in which each input's setup and hold and each output's clock-to-pin delay are the budget's figures. The slow view carries the setup side of each budget and the fast view the hold side. Placement, clock-tree and route repair at the top then hold every pin of all four instances to its budget. The top's required time at an input is the budget point itself, and the flow's own setup and hold margins come on top of it. Sign-off of the top reads the partition's own views, and flat timing across both levels checks every budget at all four instances.
 
 Most inputs are launched by top registers (the station registers, the register block and the channel reset stage). The chain input ``scan_in[0]`` comes from the tester's ``scan_in`` port through top repeaters, and ``scan_in[1]`` from the same partition's ``scan_out[0]`` across the top. In func mode the chain ports carry nothing the design uses, since ``scan_en`` is low and each scan flop takes its functional input. They keep the data budgets in both modes all the same, so no exception is needed and the top's routes to them are held to the same split. ``scan_en`` and ``test_mode`` come straight from the top's ports and are constants in every mode (case analysis), so no path starts at them. ``test_mode`` selects the partition's reset: low, ``rst_n`` passes the partition's reset stage; high, it reaches every register directly, and in that mode ``rst_n`` comes from the top's ``rst_n`` port.
 
