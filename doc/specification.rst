@@ -220,8 +220,8 @@ The synthesized netlist gives 51.2% on this core. Placement adds its repair, and
 
 - The band holds all top logic and both descriptor SRAMs. The SRAMs sit in its east part with their pins facing the merge logic, and block no pin window and no path between the channel mouth, the west pins and the east pins. Input registers sit at the west pins, output registers at the east pins, and the APB bridge, registers and clock root under the channel mouth.
 - The only channels between partitions are the two vertical ones between the columns, each at most 50 um wide and plain (routing, repeaters and the clock trunks only). A soft placement blockage over each keeps the placer's cells out while repair may still put buffers there, and the floorplan check fails on any other cell found in them, physical cells aside.
-- A north strip of about 40 um runs along the north edge above the north partitions. The APB, scan, clock and reset pins (about 100) spread along it at two-track spacing and gather on Metal3 and Metal5 into the channel, which carries them to the band on Metal2 and Metal4. The 50 um channel mouth alone has only about 104 Metal2 tracks, which is why the pins are not placed in the mouth itself (design review R9), and why the top has at most six scan chains.
-- The die is 2 x partition width + 50 um wide and 1.2 times that tall. With the estimate above that is about 2,430 x 2,916 um, which leaves a band of about 640 um under the north strip.
+- A north strip of 60.48 um (16 rows) runs along the north edge above the north partitions. The APB, scan, clock and reset pins (about 100) spread along it at two-track spacing and gather on Metal3 and Metal5 into the channel, which carries them to the band on Metal2 and Metal4. The 50 um channel mouth alone has only about 104 Metal2 tracks, which is why the pins are not placed in the mouth itself (design review R9), and why the top has at most six scan chains. The strip also holds the port buffers and the APB bridge registers at the pins. The plan gave it about 40 um (11 rows), which served while logic could stand in the channel mouth. Once the channels were kept plain, those cells packed the 11 rows under the pin window and global route overflowed there (54 overflows over the north-east partition's corner, run t06), and 16 rows route with none.
+- The die is 2 x partition width + 50 um wide and 1.2 times that tall. With the estimate above that is about 2,430 x 2,916 um, which leaves a band of about 640 um under the north strip (582 um on the frozen outline).
 
 **Layers.** Partition signals use Metal1 to Metal5, the partition grid Metal5 and TopMetal1, and its supply pins are on TopMetal1. The SRAM supply pins (Metal4 columns) are crossed by Metal5 stripes in a macro grid inside the partition. Top signals use Metal1 to Metal5 and the top grid TopMetal1 and TopMetal2, which joins the partitions' TopMetal1 pins from TopMetal2. Over the descriptor SRAMs, TopMetal1 straps join their Metal4 supply columns by via stacks with Metal5 landing pads only, so top power stays off Metal5 and Metal5 stays free for signals across the SRAMs (design review R10).
 
