@@ -4,33 +4,28 @@ cygnus_ppm,bench_dropped_samples,0
 cygnus_ppm,bench_samples_per_cycle,4
 cygnus_ppm,bench_trace_latency_max,9
 cygnus_ppm,bench_trace_latency_spread,0
-cygnus_ppm,cell_area_um2,233317
+cygnus_ppm,cell_area_um2,242155
 cygnus_ppm,core_area_um2,6.45265e+06
 cygnus_ppm,die_area_um2,6.45265e+06
 cygnus_ppm,excepted_endpoints,376
 cygnus_ppm,exceptions,14
-cygnus_ppm,hold_slack_ns,0.032357
+cygnus_ppm,hold_slack_ns,0.03511
 cygnus_ppm,max_delays_ns,28.333
 cygnus_ppm,period_ns,8.333
-cygnus_ppm,power_mw,48.9094
-cygnus_ppm,setup_slack_ns,0.14693
+cygnus_ppm,power_mw,59.2684
+cygnus_ppm,setup_slack_ns,0.393535
 cygnus_ppm,synth_cells,6938
 cygnus_ppm,timed_endpoints,14246
-cygnus_ppm,wire_length_um,1.28444e+06
-ppm_channel,bench_dropped_pulses,0
-ppm_channel,bench_dropped_samples,0
-ppm_channel,bench_samples_per_cycle,4
-ppm_channel,bench_trace_latency_max,9
-ppm_channel,bench_trace_latency_spread,0
-ppm_channel,cell_area_um2,295885
+cygnus_ppm,wire_length_um,1.33055e+06
+ppm_channel,cell_area_um2,296114
 ppm_channel,core_area_um2,1.1805e+06
 ppm_channel,die_area_um2,1.21386e+06
 ppm_channel,excepted_endpoints,0
 ppm_channel,exceptions,4
-ppm_channel,hold_slack_ns,0.043013
+ppm_channel,hold_slack_ns,0.043915
 ppm_channel,period_ns,8.333
-ppm_channel,power_mw,9.97964
-ppm_channel,setup_slack_ns,0.264389
+ppm_channel,power_mw,12.6812
+ppm_channel,setup_slack_ns,0.260955
 ppm_channel,synth_cells,18481
 ppm_channel,timed_endpoints,10650
-ppm_channel,wire_length_um,881674
+ppm_channel,wire_length_um,887789
