@@ -133,8 +133,11 @@ for net in VDD VSS; do
 done
 
 # ORIGIN
+# Only a change to what the views are built from marks the commit modified,
+# since other files of the tree change while a build runs.
+sources="constraints flow/$level flow/scripts signoff/$level.toml scripts/handoff.sh scripts/handoff.tcl Makefile"
 {
-  echo "commit $(git rev-parse HEAD)$(git diff --quiet HEAD -- . 2>/dev/null || echo ' modified')"
+  echo "commit $(git rev-parse HEAD)$(git diff --quiet HEAD -- $sources || echo ' modified')"
   echo "database $database $digest"
   echo "extraction $source_run"
 } > "$work/origin.txt"
