@@ -39,7 +39,7 @@ def origin(handoff_dir, level):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", required=True, help="run that built the final databases, as in the run table")
+    parser.add_argument("--run", required=True, help="run of the run table that the views belong to, such as the sign-off run of the final databases")
     parser.add_argument("--out", default="runs/handoff_manifest.rst")
     parser.add_argument("handoff_dir", nargs="?", default="build/handoff")
     args = parser.parse_args()
@@ -74,7 +74,7 @@ def main():
         "Hand-off manifest",
         "=================",
         "",
-        f"Views built by ``make handoff`` from the final databases of run {args.run}.",
+        f"Views built by ``make handoff`` for run {args.run}, from these databases and parasitics:",
         "",
     ]
     lines += [f"- {source}" for source in sources]
