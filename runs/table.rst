@@ -176,3 +176,43 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (KLayout) at both levels
      -
      - ``so03_signoff_both.rst``
+   * - p08
+     - ppm_channel
+     - routed, ECO on sign-off's parasitics, GDS; a diode at every input pin
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 1,135 x 1,070 um, 52.3% placed, 54.8% final
+     - ``p08_t06_closure_builds.rst``
+   * - t06
+     - cygnus_ppm
+     - routed, GDS, on p08's budgeted views; plain channels, north strip of 16 rows (five attempts judged at global route)
+     - -0.265 against the budgets at route, met after ECO
+     - -0.265 at route
+     - -0.092 against the budgets (four chain loop-back pins)
+     - 0 (51 and 54 in two attempts)
+     - 0 (router); 2 cells in the channels
+     - 2,319 x 2,782 um
+     - ``p08_t06_closure_builds.rst``
+   * - t07
+     - cygnus_ppm
+     - t06 with the ECO stage moving channel cells out; GDS
+     - met
+     - 0
+     - -0.092 against the budgets (as t06)
+     - 0
+     - 0 (router); no cell in the channels
+     - 2,319 x 2,782 um
+     - ``p08_t06_closure_builds.rst``
+   * - so05
+     - both
+     - make signoff: sign-off of p08 and t07, every check, and the own scripts; SIGNOFF PASS at both levels
+     - +0.261 / +0.394 at sign-off; flat +0.261
+     - 0
+     - +0.044 / +0.035; flat +0.035
+     -
+     - clean (KLayout) at both levels; strict antenna deck: no marker
+     -
+     - ``so05_signoff_both.rst``
