@@ -1,119 +1,141 @@
 Design review
 =============
 
-The plan was read before design work, one kind of fault at a time (ordinary operation; limits, errors and mode changes; budgets), by working concrete cases through it. Each fault found is a row below, with the fix now in the specification and the test or run that covers it. Rows S1 to S3 came from a second reading of the plan and the statement of work. Rows A1 to A3 record changes to the architecture made during implementation, and rows C1 to C5 faults found in the implementation after the first full pass (run so03).
+The plan was read before design work, one kind of fault at a time (ordinary operation; limits, errors and mode changes; budgets), by working concrete cases through it. Each fault found is a row below, with the fix now in the specification and the test or run that covers it. Rows S1 to S3 came from a second reading of the plan and the statement of work. Rows A1 to A3 record changes to the architecture made during implementation, and rows C1 to C5 faults found in the implementation after the first full pass (run so03). A row is closed when its fix is in the design and the test or run that covers it passes on the signed-off databases (run so05).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 36 7 27 17 8
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - Noise pulses 9 samples apart (8-sample pulses at 0, 9, 18, 27, 36, then a 15-sample one at 45) fill the two-entry fit queue while the engine runs, so a qualifying 8-sample pulse at 61 is dropped.
      - high
      - Pulses are qualified (8 samples, start 16 after the previous qualified start). A qualified pulse always enters the queue; any other is fitted only when the engine is free and the queue empty, else dropped and counted.
      - ``+test=review`` (this sequence); ``+test=workload`` (noise between the densest qualified pulses), ``dropped_pulses`` 0
+     - closed
    * - R2
      - Histogram readout right after a stop collides with the last pulse-histogram writes on the single port, or misses the last pulses.
      - high
      - ``chan_idle`` per channel; readout and clear only while all channels are idle and no acquisition runs, else ``apb_pslverr``.
      - ``+test=review``: stop with one pulse fitting, one queued and one open, then back-to-back reads. Two queued pulses cannot occur through the top, where ``START`` needs every channel idle (proof by k-induction, ``formal/run.sh``); at the partition's own ports a restart of ``acq_active`` fills the second entry (partition bench ``+test=queue``)
+     - closed
    * - R3
      - A clear followed at once by a start zeroes a bin that the first gated sample already counted, and both want port B.
      - medium
      - Start and clear are refused while a sweep runs or a channel is not idle.
      - ``+test=review``: clear then start back-to-back, clear during an acquisition
+     - closed
    * - R4
      - One pulse on four lanes gets stamps that differ by the merge order when stamped at the FIFO write.
      - medium
      - The stamp is computed as ``pulse_valid`` is captured, from the age field.
      - ``+test=review``: identical lanes give identical stamps equal to the model's
+     - closed
    * - R5
      - An APB access whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises hangs or completes without acting.
      - medium
      - ``apb_pready`` low while the ``pclk`` half is in reset; a transfer starts on ``apb_psel`` whether or not ``apb_penable`` is high.
      - ``+test=reset_pclk``, ``+test=reset_clk``: an access at each offset after each reset
+     - closed
    * - R6
      - A ``clk`` reset between the two beats of a descriptor leaves an orphan first beat that a receiver merges with the next descriptor.
      - low
      - ``desc_valid`` falls at reset; the first beat carries a start marker.
      - ``+test=reset_clk``: reset in each beat phase, ``desc_ready`` high and low
+     - closed
    * - R7
      - The bound on pulse ends was stated as 16(n-1)+9 cycles; pulses at 0, 16, 32 of lengths 15, 8, 8 end three times in 25 cycles.
      - low
      - Bound corrected to 16(n-2)+9 for n of 2 or more; the queue sizing still holds (specification, *Pulses*).
      - ``+test=workload`` (alternating 15- and 8-sample pulses 16 apart)
+     - closed
    * - R8
      - Utilization counted as cells over the core outside macros; OpenROAD counts cells plus macros over the core, which would rebuild die and band at freeze.
      - high
      - Utilization is cells plus macros over the core; outline about 1.33 mm2 per partition.
      - Floorplan check in CI; utilization in the README table from a named run
+     - closed
    * - R9
      - About 100 north pins must enter a 50 um channel mouth with about 104 Metal2 tracks; with ten scan chains they do not fit.
      - medium
      - A north strip carries the pins (about 40 um in the plan, 60.48 um as built, see the specification, *Floorplan*); at most six scan chains.
      - Pin plan (*Cygnus-PPM pin plan*); pin-side check of the floorplan script in CI; top global route with no overflow (runs t04, t05)
+     - closed
    * - R10
      - Metal5 stripes over the descriptor SRAMs put top power on Metal5 and take the only layer on which top signals cross them.
      - low
      - TopMetal1 straps over the SRAM supply columns with via stacks; Metal5 only as landing pads.
      - Routing-layer check in the floorplan script; grid and IR checks of sign-off pass at the top (run so03)
+     - closed
    * - S1
      - A reset of one domain alone clears its toggle; the change crosses a two-flop synchronizer while the synchronized reset crosses another, and if the reset arrives a cycle late the other side takes the toggle change for an acknowledge (a lost write reported as done) or a new request (a held write repeated).
      - high
      - The cross-domain reset asserts asynchronously and clears the other side's toggle, toggle synchronizer and last-seen register together, so no toggle edge can cross ahead of it; on release every compared value is 0 on both sides.
      - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``: reset in each cycle of a transfer, random one-cycle offsets
+     - closed
    * - S2
      - A pulse already above threshold when the gate opens and still above it when the gate closes has no defined start, end or count; a detector that waits for a falling crossing leaves it open and ``chan_idle`` low.
      - medium
      - The first gated sample at or above the high threshold starts a pulse, also at gate opening; the gate falling ends it in that slot; the width counts gated samples.
      - ``+test=gate``
+     - closed
    * - S3
      - A trigger during the gate delay or an open gate has no defined effect; three readings give different histograms.
      - medium
      - A trigger while the generator is busy (delay or open gate, including its last slot) is ignored and counted in ``TRIG_IGNORED``; one in the next slot is accepted.
      - ``+test=gate``
+     - closed
    * - A1
      - The placed partition's worst path was the recovery of ``rst_n``: 3.75 ns of budget to the pin, then eight levels of fanout buffers to about 1,900 registers, +0.04 ns at slow with ideal clocks and no room for the tree.
      - medium
      - A reset stage inside the partition registers ``rst_n`` once more and resets every register, so that tree has a whole cycle; ``test_mode`` bypasses it so that the tester drives reset directly (specification, *Clocks, modes and resets*).
      - ``+test=reset_clk``; reset crossing scheme in sign-off (``crossings``); partition recovery and removal slack at sign-off (run so03)
+     - closed
    * - A2
      - The channel register readout in one step missed setup by 0.589 ns at sign-off (``u_regs.addr[10]`` to ``cfg_rdata[24]``, run so01).
      - high
      - Readout in three registered steps (decode, register merge, SRAM word join); ``cfg_ack`` four cycles after ``cfg_sel``.
      - ``+test=registers``; partition setup +0.264 ns at sign-off (run so03)
+     - closed
    * - A3
      - The five ``clk`` chains held 1,679 registers each for chains 0 to 3 (the partitions' chains) and 2,105 for chain 4 (every top ``clk`` register), so shift time followed the longest.
      - medium
      - Top chains 0 to 3 run through both chains of partition 0 to 3 and on through the nearest top ``clk`` registers; five ``clk`` chains of 1,764 or 1,765 and one ``pclk`` chain of 92.
      - Scan shift simulation through every chain at both levels (``scripts/scan_shift.sh``), which fails on unbalanced chains
+     - closed
    * - C1
      - The partition's only bench was the top's, through ``u_channel0``, so nothing checked the partition's port contract where the top does not use it (mutants 23 of 30 against 26, run so03).
      - high
      - A bench of the partition alone at its ports (``tb/ppm_channel_tb.sv``), with the partition's behaviour at every register address, at CCDF and pulse-histogram addresses and against ``chan_idle`` settled in the interface note.
      - Partition sign-off ``bench``, ``coverage`` and ``mutants``: 29 of 30 and 16 of 20 (run so05)
+     - closed
    * - C2
      - The specification and R2 said that two queued pulses cannot occur, yet the queue has two entries and two surviving mutants sat in the second.
      - medium
      - Settled without an RTL change: through the top, where ``START`` needs every channel idle, at most one pulse waits; at the partition's own ports a restart of ``acq_active`` fills the second entry (specification, *Pulses*).
      - k-induction proof in CI (``formal/run.sh``, seen to fail without the rule); partition bench ``+test=queue``
+     - closed
    * - C3
      - The partition budget was no constraint of the top's flow: ``scan_in[0]`` of ``u_channel3`` arrived at 47.6% of the period against 45%, through two ``sg13g2_buf_1`` (run so03).
      - medium
      - The top's flow reads a budgeted view of the partition, whose arcs are the budget file's figures, in every repair stage (specification, *Partition budgets*).
      - Flat timing budget table at all four instances (run so05)
+     - closed
    * - C4
      - The kit's antenna deck, read strictly, found two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows with cumulative ratios of 356.6 and 363.8 (run so03).
      - medium
      - An antenna diode beside every partition input pin but ``clk``, inside the partition; the stricter deck is a step of ``make signoff``.
      - ``scripts/antenna_strict.sh`` on the top's GDS in ``make signoff``: no marker (run so05)
+     - closed
    * - C5
      - About 30 um of rows in each channel between the partition columns were open to any top cell; the floorplan check found 207 logic cells there in run t05.
      - low
      - Soft blockages over the channels, held hard while the placement stage legalizes; only repeaters, clock-tree cells and physical cells may be placed there later.
      - Floorplan check on the final top database, seen to fail on run t05 (run so05)
+     - closed
