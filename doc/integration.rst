@@ -1,9 +1,9 @@
 Cygnus-PPM integration notes
 ============================
 
-Cygnus-PPM is delivered as one hard block, the top level ``cygnus_ppm``, 2,319.36 x 2,782.08 um in IHP SG13G2. It holds four instances of the hardened channel partition ``ppm_channel`` (``u_channel0`` to ``u_channel3``, 1,134.72 x 1,069.74 um each) and its own logic and descriptor SRAMs in the band between the partition rows. Chip integration places the top as a macro and joins its signal pins on the die edges and its supply straps on TopMetal2. These notes give what the chip needs to know at that boundary. What the ports do is specified in *Cygnus-PPM interface*, and every pin position is listed in *Cygnus-PPM pin plan*.
+Cygnus-PPM is delivered as one hard block, the top level ``cygnus_ppm``, 2,319.36 x 2,782.08 um in IHP SG13G2. It holds four instances of the hardened channel partition ``ppm_channel`` (``u_channel0`` to ``u_channel3``, 1,134.72 x 1,069.74 um each) and its own logic and descriptor SRAMs in the band between the partition rows and in a strip of 16 rows (60.48 um) above the north partitions. Chip integration places the top as a macro and joins its signal pins on the die edges and its supply straps on TopMetal2. These notes give what the chip needs to know at that boundary. What the ports do is specified in *Cygnus-PPM interface*, and every pin position is listed in *Cygnus-PPM pin plan*.
 
-Figures marked so03 come from the sign-off run of that name, on the partition of run p07 and the top of run t05. The pin positions are read from the same databases.
+Figures marked so05 come from the sign-off run of that name, on the partition of run p08 and the top of run t07. Both levels gave SIGNOFF PASS in so05. The pin positions are read from the same databases.
 
 Clocks, resets and modes
 ------------------------
@@ -42,7 +42,7 @@ The design has two clocks and two modes. In ``func``, ``clk`` runs at 120 MHz an
      - 1
      - Each reset pin reaches every register of its domain directly, past the synchronizers and the partitions' reset stage
 
-The chip's clock must reach the top's ``clk`` and ``pclk`` pins as clean edges, and the neighbours that exchange data with the top must be clocked at the top's mean register arrival, because the port budgets count from it (see *Port timing*). The trees inside the top are built and propagated, with these mean insertion delays from the pin to the registers (so03):
+The chip's clock must reach the top's ``clk`` and ``pclk`` pins as clean edges, and the neighbours that exchange data with the top must be clocked at the top's mean register arrival, because the port budgets count from it (see *Port timing*). The trees inside the top are built and propagated, with these mean insertion delays from the pin to the registers (so05):
 
 .. list-table::
    :header-rows: 1
@@ -52,19 +52,19 @@ The chip's clock must reach the top's ``clk`` and ``pclk`` pins as clean edges, 
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``, top registers
-     - 2.782 ns
-     - 1.775 ns
-     - 1.218 ns
+     - 2.521 ns
+     - 1.599 ns
+     - 1.085 ns
    * - ``pclk``, top registers
-     - 0.941 ns
-     - 0.597 ns
-     - 0.403 ns
+     - 1.100 ns
+     - 0.692 ns
+     - 0.460 ns
    * - ``clk`` inside a partition, from its own pin
-     - 1.226 ns
-     - 0.789 ns
-     - 0.545 ns
+     - 1.234 ns
+     - 0.795 ns
+     - 0.548 ns
 
-The top's tree balances the partitions' ``clk`` pins against its own registers, so the partition registers are clocked within -0.040 to +0.117 ns of the top's at slow (so03).
+The top's tree balances the partitions' ``clk`` pins against its own registers, so the partition registers are clocked within -0.003 to +0.163 ns of the top's at slow (so05).
 
 Port timing
 -----------
@@ -121,7 +121,7 @@ The exceptions are few, and each has its reason in the SDC of its mode:
 - Crossings between ``clk`` and ``pclk`` are bounded by 8.333 ns in ``func`` and 20 ns in ``shift``, with no hold check, since the words that cross are held while a toggle passes a two-flop synchronizer.
 - ``scan_en`` and ``test_mode`` are constants in each mode (case analysis).
 
-The partition is timed on its own against a budget at each of its pins, given with its reasons in the partition budget file. Inputs arrive by 45% of the period and outputs must reach the pin by 35%, both counted from the mean clock arrival at the partition's registers, and every hold figure is 0. Flat timing across both levels met setup and hold in both modes at both corners (so03), with one budget miss listed under *Open items*.
+The partition is timed on its own against a budget at each of its pins, given with its reasons in the partition budget file. Inputs arrive by 45% of the period and outputs must reach the pin by 35%, both counted from the mean clock arrival at the partition's registers, and every hold figure is 0. The top's flow times each instance against budgeted views of the partition, in which every pin's setup, hold and clock-to-output figures are the budget's instead of the netlist's, so the top's repair holds its wires into and out of the partitions to the budget. Flat timing across both levels met setup and hold in both modes at both corners, with 0.261 ns of setup slack at slow and 0.035 ns of hold slack at fast, and every pin of the four instances met both sides of its budget (so05). The latest input was ``scan_in[0]`` of ``u_channel1`` at 41.5% of the period in ``func``.
 
 Scan
 ----
@@ -134,7 +134,7 @@ Full scan at both levels. The top has six chains, and chains 0 to 3 run through 
    * - Chain
      - Clock
      - Path
-     - Length (so03)
+     - Length (so05)
    * - 0 to 3
      - ``clk``
      - ``scan_in[k]``, partition k's chain 0 (840 flops), its chain 1 (839), 85 top flops near that partition, ``scan_out[k]``
@@ -148,7 +148,7 @@ Full scan at both levels. The top has six chains, and chains 0 to 3 run through 
      - ``scan_in[5]``, every ``pclk`` flop, ``scan_out[5]``
      - 92
 
-Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so03). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
+Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so05). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
 Power
 -----
@@ -187,7 +187,7 @@ The top has one supply pair, ``VDD`` and ``VSS``, with no power domains. The SRA
      - Straps across the whole die, over the partitions too, joined to the partitions' TopMetal1 straps where they cross. They are the top's supply pins
      - 3.6 um, each net every 60.48 um, ``VSS`` at y = 15.12 um and ``VDD`` at 45.36 um (46 straps each)
 
-The chip's grid must join the top at the ends of its TopMetal2 straps, on both the west and the east die edge. TopMetal2 is the kit's last metal, so the straps cannot be reached from above. The static drop was 0.142% of VDD inside the partition and 0.118% at the top, 0.260% together against the specification's 3% (so03, VDD being the worse rail). Note that sign-off takes each supply pin whole as a source, and the top's pins are its straps over their full length, so the drop along a strap from the die edge to the middle of the die is not in that figure. At 0.0145 ohm per square, a 3.6 um strap is about 9.3 ohm from edge to edge. The top draws about 41 mA in the workload (48.9 mW with the partitions, so03), or 0.9 mA per ``VDD`` strap, which gives an estimated 1 mV (0.09%) more at the middle when both ends are fed, and about four times that when only one is. The chip's own drop up to the strap ends comes on top of these. The straps are 3.6 um wide, so the kit's wide-line spacing rule for TopMetal2 (TM2.bR, 5 um beside a line over 5 um wide for more than 50 um) never applies inside the top. A chip ring wider than 5 um that runs along the west or east edge must keep 5 um from any top strap it runs beside, and meets the strap ends at right angles only.
+The chip's grid must join the top at the ends of its TopMetal2 straps, on both the west and the east die edge. TopMetal2 is the kit's last metal, so the straps cannot be reached from above. The static drop of ``VDD`` was 0.144% inside the partition and 0.115% at the top, 0.260% together, and that of ``VSS`` 0.088% and 0.402%, 0.490% together, against the specification's 3% (so05). Note that sign-off takes each supply pin whole as a source, and the top's pins are its straps over their full length, so the drop along a strap from the die edge to the middle of the die is not in that figure. At 0.0145 ohm per square, a 3.6 um strap is about 9.3 ohm from edge to edge. The top draws about 49 mA in the workload (59.3 mW with the partitions, so05), or 1.1 mA per strap of each net, which gives an estimated 1.3 mV (0.10%) more at the middle when both ends are fed, and about four times that when only one is. The chip's own drop up to the strap ends comes on top of these. The straps are 3.6 um wide, so the kit's wide-line spacing rule for TopMetal2 (TM2.bR, 5 um beside a line over 5 um wide for more than 50 um) never applies inside the top. A chip ring wider than 5 um that runs along the west or east edge must keep 5 um from any top strap it runs beside, and meets the strap ends at right angles only.
 
 Layers and blockages
 --------------------
@@ -199,16 +199,20 @@ Inside the top:
 - Each partition's LEF obstructs Metal1 to TopMetal1 over its outline, but for strips of about 7 um along its west and east edges, where the partition has no shapes. Over the rest of a partition the top has only TopMetal2, which carries its supply straps.
 - The descriptor SRAMs block Metal1 to Metal4. Top signals cross them on Metal5.
 - Rows are cut 10 um around every macro and partition, so no cell is placed there.
-- The two channels between the partition columns (49.92 um wide) hold routing, repeaters and the clock trunks. The flow since so03 puts a soft placement blockage over each, which the so03 top does not have.
+- The two channels between the partition columns (49.92 um wide) hold routing, repeaters, the clock trunks and physical cells only. Each has a soft placement blockage, which is made hard while placement legalizes, and the ECO stage moves any other cell that a later legalization pushed in out past the nearer end of its channel. The floorplan check of ``make signoff`` fails on any cell in a channel but a repeater, a clock-tree cell or a physical cell, and found 16 repeaters, 46 clock-tree cells and fill there (so05).
+- The north strip holds the port buffers and the APB bridge registers under the north pin window.
 
 Antennas
 --------
 
-The partition's abstract carries no antenna areas, so the top's antenna check cannot see a long top wire that ends on a partition pin. The top therefore places a diode (sg13g2_antennanp) beside each partition input and beside each gate that a partition output drives, 802 in all in the so03 top, and the router's antenna repair adds its own where ``check_antennas`` asks for them. Sign-off's antenna check passes at both levels.
+The partition's abstract carries no antenna areas, so the top's antenna check cannot see a long top wire that ends on a partition pin, and sign-off notes the partition inputs as not checked at the top for that reason. Two sets of diodes (sg13g2_antennanp) cover these wires:
 
-The stricter reading of the kit's deck still marks two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows (so03, see *Open items*). The flow since so03 places a diode beside every input pin of each level, inside the partition as well (``clk`` aside, whose wire ends in a buffer at the pin), and those diodes are not in the so03 databases.
+- Inside the partition, one beside every input pin but ``clk``, 70 in each partition. The kit's deck, read strictly, counts the top's wire into a pin against the gates inside the partition, so the diode must sit on the partition's side of the pin. ``clk`` needs none, since its wire ends in a buffer at the pin.
+- In the top, one beside each partition input and beside each gate that a partition output drives, 803 in t07.
 
-The same holds one level up. The top's LEF carries no antenna areas either, so the chip cannot see the gates behind the top's input pins. The diode beside each top input pin from the flow since so03 covers the chip's wire into it. An output pin is driven from inside the top, so the chip's wire from it reaches the driver's diffusion, and the gates it ends on are the chip's own.
+The router's antenna repair adds its own diodes where ``check_antennas`` asks for them (62 in the partition of p08, 34 in the top of t07). Sign-off's antenna check passes at both levels (so05). ``make signoff`` also runs the kit's deck with the stricter reading on the top's GDS, where the partitions' nets are joined to the top's wires as they are fabricated. It found no marker (so05), where so03 had marked two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows before the partition had its own diodes.
+
+The top's own input pins have no diode. Diodes at its 130 input pins crowded the north strip under the pin window and overflowed global route there, so the flow leaves them out. The top's LEF carries no antenna areas either, so the chip's antenna check cannot see the gate behind a top input pin. The chip's wire into each top input pin is therefore the chip's to protect, for example with a diode beside the pin, as the top does beside each partition input. Every input but the 11 unread ones drives one gate in the top, and the top's wire from the pin to that gate counts with the chip's. Some of these wires are long (``scan_in[0]`` runs about 1.9 mm to its first buffer). An output pin is driven from inside the top, so the chip's wire from it reaches the driver's diffusion, and the gates it ends on are the chip's own.
 
 SRAM tie-offs
 -------------
@@ -267,18 +271,18 @@ Views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of each mode as the timer holds them, written by ``write_sdc`` with all three corners loaded. Each port's delay refers to one register's clock pin (``-reference_pin``), chosen as the one nearest the mean arrival at every corner. The files read without the sign-off helper that the project's SDCs source
 
-A flat run reads the top's netlist, links the partitions by their own netlist, and reads the partition's SPEF once for each instance (``read_spef -path u_channel0`` and so on). Timing the so03 databases with the written SDC views gave the same worst setup and hold slack as the project's SDCs within 3 ps at both corners and in both modes.
+A flat run reads the top's netlist, links the partitions by their own netlist, and reads the partition's SPEF once for each instance (``read_spef -path u_channel0`` and so on). Timing the so05 databases with the written SDC views gave the same worst setup and hold slack as the project's SDCs within 4 ps at both corners and in both modes.
 
-``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (50 s for the partition and 37 s for the top on the so03 databases, 3 min 17 s for both levels in all). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. On the so03 databases it took 1 min 39 s on 4 threads from an empty folder, and it reruns only when the databases, the constraints, the scripts or sign-off's report change. Two builds from the same databases gave identical views, but for the date line of the SPEF files when the extraction was run again.
+``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (50 s for the partition and 37 s for the top on the so03 databases, 3 min 17 s for both levels in all). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. With sign-off's extraction of so05 it took 1 min 58 s on 4 threads for both levels, and it reruns only when the databases, the constraints, the scripts or sign-off's report change. Two builds from the so05 databases gave identical views. When the extraction is run again, the SPEF files differ in their date line only (so03). The views of so05, with their sizes and SHA-256 digests, are listed in the run records (*Hand-off manifest*).
 
 ``make pin-plan`` writes *Cygnus-PPM pin plan* again from the final databases and fails when a port has no pin. ``make handoff-manifest HANDOFF_RUN=NAME`` lists every view with its size, SHA-256, run and commit in the run records.
 
 Open items
 ----------
 
-The design is not signed off. These items were open after so03:
+None. Both levels gave SIGNOFF PASS in so05 and every check of the project's own passed, so sign-off's pending list is empty. Sign-off reports what it did not check, and these points concern integration:
 
-- Partition mutants: 23 of 30 caught against a bar of 26. The seven left cannot be reached from the top's ports.
-- Flat timing: ``scan_in[0]`` of ``u_channel3`` arrives at 47.6% of the period against its 45% budget in ``func`` at slow. The pin carries nothing the design uses in that mode. Every other pin of the four instances meets its budget.
-- Strict antenna deck: two gates over the limit inside ``u_channel0`` and ``u_channel2``, as described under *Antennas*.
-- The views above have not been compared with committed copies, since none are committed yet.
+- DRC checked no density at either level, and neither GDS carries metal fill, so density is for the chip's own fill and check. The top's LEF obstructs every layer over the die, so a chip flow that fills by the abstract will leave the top empty and must be told otherwise.
+- DRC and LVS take the SRAMs as the kit's black boxes, and the top's DRC and LVS take the partition as a black box that passed its own run.
+- Static IR drop was computed with ideal supplies at each level's pins, as described under *Power*.
+- The views have not been compared with committed copies, since sign-off lists no rebuilt view yet.
