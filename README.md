@@ -46,6 +46,10 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make signoff` builds both levels to GDS and runs `signoff` on each, then the project's own scripts: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - `make handoff` writes the views of both levels for integration into `build/handoff` (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
+## Hand-off
+
+`make handoff` builds the views of both levels from the final databases into `build/handoff`: GDS, LEF, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so05 with their sizes and checksums. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+
 ## Layout of the repository
 
 | Folder | Contents |
