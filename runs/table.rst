@@ -216,3 +216,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (KLayout) at both levels; strict antenna deck: no marker
      -
      - ``so05_signoff_both.rst``
+   * - so06
+     - both
+     - make signoff from a clean checkout of 2e7bfaf (release 1.0): every stage rebuilt, SIGNOFF PASS at both levels, every own script passing
+     - +0.261 / +0.394 at sign-off; flat +0.261
+     - 0
+     - +0.044 / +0.035; flat +0.035
+     -
+     - clean at both levels; strict antenna deck: no marker
+     -
+     - ``so06_release_clean.rst``

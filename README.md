@@ -10,7 +10,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Both levels are signed off. `make signoff` (run so05) ended in SIGNOFF PASS on the partition and on the top, and the project's own scripts passed: the four-state reset check, the scan shift through every chain, flat timing across both levels with every partition budget met at all four instances, the cross-level IR sum, the floorplan check at both levels, the TopMetal2 spacing check and the kit's antenna deck read strictly. The figures below come from so05 on commit 2e7bfaf (partition run p08, top run t07) unless a row names another run. `signoff/pending` lists no open item. The RTL is frozen (see below).
+Both levels are signed off. `make signoff` (run so05) ended in SIGNOFF PASS on the partition and on the top, and the project's own scripts passed: the four-state reset check, the scan shift through every chain, flat timing across both levels with every partition budget met at all four instances, the cross-level IR sum, the floorplan check at both levels, the TopMetal2 spacing check and the kit's antenna deck read strictly. The figures below come from so05 on commit 2e7bfaf (partition run p08, top run t07) unless a row names another run. `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists and gave the same verdicts and figures. `signoff/pending` lists no open item. The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,6 +32,15 @@ Both levels are signed off. `make signoff` (run so05) ended in SIGNOFF PASS on t
 | Static IR drop | 3% per rail, 1.5% at each level | VDD: partition 0.144%, top 0.115%, sum 0.260%; VSS: 0.088%, 0.402%, sum 0.490% | so05 |
 
 The partition's five surviving mutants and the argument for each are in the specification (Verification). The top's VSS drop rose from 0.112% (so03) to 0.402%, at the supply pins of the upper descriptor SRAM, which moved 19 um south when the north strip was widened (run t06); the cause was not analysed further, and the figure is within its limit.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0, 2026-12-26 |
+| Design commit | 2e7bfaf: RTL, constraints, flow, sign-off configuration and locked limits. Later commits change documents, run records, the hand-off scripts and the pending list (two rows of own checks removed, since both checks pass) |
+| Verdicts | `ppm_channel` SIGNOFF PASS, `cygnus_ppm` SIGNOFF PASS, every own script passing, in so05 (built databases) and in so06, `make signoff` from a clean checkout of 2e7bfaf, which rebuilt byte-identical final netlists and DEF and gave the same figures |
+| Open items | none in `signoff/pending`. Not checked by sign-off: metal density, the inside of the SRAMs in DRC and LVS, IR drop with the supplies ideal at the straps. Weaknesses listed above: the top's VSS drop rose to 0.402% (cause not analysed); the partition's CCDF bit-23 carry mutant survives. No hand-off view is committed |
 
 ## RTL freeze
 
