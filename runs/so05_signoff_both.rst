@@ -1,7 +1,7 @@
 so05: sign-off of both levels after closure
 ===========================================
 
-``make signoff SIGNOFF_FLAGS=--record FLAT_EXCERPTS=build/so05_flat`` on commit 2e7bfaf, with the partition of run p08 and the top of run t07 (records ``p08_t06_closure_builds.rst``). Every stage was up to date but the partition's ECO stage, whose script had changed; it ran again and gave the same database. Both levels end in SIGNOFF PASS, and every one of the project's own scripts passed. The record of this run is ``runs/signoff.csv``; the flat timing excerpts are in ``runs/so05/flat/`` and the worst sign-off paths in ``runs/so05/worst_paths.txt``.
+``make signoff SIGNOFF_FLAGS=--record FLAT_EXCERPTS=build/so05_flat`` on commit 2e9e840 (2e7bfaf adds this run's ``runs/signoff.csv`` and records, and changes no design file), with the partition of run p08 and the top of run t07 (records ``p08_t06_closure_builds.rst``). Every stage was up to date but the partition's ECO stage, whose script had changed; it ran again and gave the same database. Both levels end in SIGNOFF PASS, and every one of the project's own scripts passed. The record of this run is ``runs/signoff.csv``; the flat timing excerpts are in ``runs/so05/flat/`` and the worst sign-off paths in ``runs/so05/worst_paths.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Both levels are signed off. `make signoff` (run so05) ended in SIGNOFF PASS on the partition and on the top, and the project's own scripts passed: the four-state reset check, the scan shift through every chain, flat timing across both levels with every partition budget met at all four instances, the cross-level IR sum, the floorplan check at both levels, the TopMetal2 spacing check and the kit's antenna deck read strictly. The figures below come from so05 on commit 2e7bfaf (partition run p08, top run t07) unless a row names another run. `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists and gave the same verdicts and figures. `signoff/pending` lists no open item. The RTL is frozen (see below).
+Both levels are signed off. `make signoff` (run so05) ended in SIGNOFF PASS on the partition and on the top, and the project's own scripts passed: the four-state reset check, the scan shift through every chain, flat timing across both levels with every partition budget met at all four instances, the cross-level IR sum, the floorplan check at both levels, the TopMetal2 spacing check and the kit's antenna deck read strictly. The figures below come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf unless a row names another run. `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists and gave the same verdicts and figures. `signoff/pending` lists no open item. The RTL is frozen (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
