@@ -404,3 +404,36 @@ The surviving mutants and why no test at the ports catches them:
      - Adds reads of the upper CCDF SRAM at the last counted bin while the held register address has bit 9 set. Each such word reaches the SRAM data register one cycle after the only cycles in which an update or a readout uses it, so no output changes.
 
 The queue's second entry, which no input at the top can fill (*Pulses*), is filled at the partition's ports by ``+test=queue``, because a one-slot drop of ``acq_active`` restarts qualification there.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+**Hold padding on the pulse-histogram increment.** The partition's worst setup path at sign-off (run so05, +0.261 ns at slow) runs from the pulse-histogram count register ``count[0]`` through the 32-bit saturating increment to ``A_DIN[30]`` of the pulse-histogram SRAM. Three hold-delay cells (sg13g2_dlygate4sd3_1) on it add 2.07 ns at slow. The flow's hold repair inserted them at the clock-tree stage to meet the SRAM's input hold time, which is 0.64 to 0.84 ns at slow on these paths. The table gives the hold slack of the check each one serves with the cell and with its delay set to zero (hold study h01, on sign-off's extraction of so05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place and delay on the path (slow)
+     - Hold check
+     - Slow, with / without
+     - Fast, with / without
+   * - ``hold5406``
+     - output of ``count[0]``, 0.74 ns
+     - ``A_DIN[0]`` (also bits 1, 2 and 4)
+     - +0.542 / -0.125 ns
+     - +0.183 / -0.098 ns
+   * - ``hold5389``
+     - carry into bits 30 and 31, 0.65 ns
+     - none left (``A_DIN[30]`` shown)
+     - +0.891 / +0.891 ns
+     - +0.259 / +0.259 ns
+   * - ``hold5387``
+     - at the ``A_DIN[30]`` pin, 0.68 ns
+     - ``A_DIN[30]``, short path from ``count[31]``
+     - +0.891 / +0.308 ns
+     - +0.259 / +0.017 ns
+
+Only ``hold5406`` fixes a sign-off miss, and it fixes it at both corners. ``hold5387`` keeps the flow's 0.05 ns margin at fast, and ``hold5389`` has become redundant behind the cells at the register outputs. ``hold5406`` sits after the branches of ``count[0]`` to the scan chain and to the register readout. It delays all four of its loads by about 0.74 ns at slow, and these are all in the increment: the carry chain into all 32 bits and the logic of bits 0 to 2. The three cells are not alone. Of the partition's 217 delay cells, 70 lie in the write-data cone of this SRAM, and 31 of the 32 count bits carry one at the register output. Without the three, ``A_DIN[30]`` would have +1.149 ns, but the partition only +0.334 ns, set by ``A_DIN[8]`` through three other delay cells.
+
+A later speed grade would meet this path first. Hold does not depend on the period, so the padding stays the same at a faster clock, and at slow the partition reaches zero slack at a period of 8.07 ns (about 124 MHz). The fix is to pad only the short paths after they branch from the carry chain, such as a count bit into its own bit's logic and ``count[31]`` into the saturation term. The other fix is to register the write data, so that the padding sits on a register-to-pin path with most of a cycle to spare. That changes the histogram schedule in the RTL. With every delay cell of the cone at zero delay, which bounds the gain since hold then fails, the increment keeps at least +1.86 ns at slow. The partition's limit then moves to the CCDF forwarding loop at +0.384 ns (about 126 MHz), which a faster grade would also have to improve.
