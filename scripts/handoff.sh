@@ -77,7 +77,7 @@ session() {
   local name=$1
   shift
   env "$@" HANDOFF_LEVEL=$level HANDOFF_SETTINGS=flow/$level/settings.tcl HANDOFF_BLOCKS=$handoff_dir \
-    HANDOFF_DB=$database HANDOFF_OUT=$out HANDOFF_EXTRACTION=$extraction \
+    HANDOFF_DB=$database HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_EXTRACTION=$extraction \
     openroad -no_init -no_splash -threads "$threads" -exit scripts/handoff.tcl > "$work/$name.log" 2>&1 \
     || { tail -20 "$work/$name.log"; stop "session $name failed (see $work/$name.log)"; }
   if grep -q '^\[ERROR' "$work/$name.log"; then
@@ -88,6 +88,22 @@ session() {
 }
 
 session physical HANDOFF_VIEW=physical
+
+# ANTENNA VALUES
+# Each signal pin of the LEF view gets the gate and diffusion areas on its net
+# inside, from the cells' own LEFs. A partition's values come from its own
+# hand-off view, so the partition is handed off first.
+cell_lefs=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+for master in $(sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' flow/$level/settings.tcl); do
+  cell_lefs="$cell_lefs $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef"
+done
+for block in $(sed -n 's/^set block_masters {\(.*\)}.*/\1/p' flow/$level/settings.tcl); do
+  cell_lefs="$cell_lefs $handoff_dir/$block/$block.lef"
+done
+ANTENNA_DB=$database ANTENNA_LEF=$work/$level.bare.lef ANTENNA_OUT=$out/$level.lef ANTENNA_CELL_LEFS="$cell_lefs" \
+  openroad -no_init -no_splash -threads "$threads" -exit scripts/antenna_lef.tcl > "$work/antenna.log" 2>&1 \
+  || { tail -5 "$work/antenna.log"; stop "antenna values failed (see $work/antenna.log)"; }
+grep '^ANTENNA ' "$work/antenna.log"
 for corner in slow typ fast; do
   session liberty_$corner HANDOFF_VIEW=liberty HANDOFF_CORNER=$corner HANDOFF_SDC=constraints/${level}_func.sdc
 done
@@ -128,6 +144,7 @@ for corner in slow typ fast; do
     || stop "${level}_$corner.lib is not at ${volts[$corner]} V"
 done
 grep -q "^MACRO $level\$" "$out/$level.lef" || stop "$level.lef has no MACRO $level"
+grep -q "^ *ANTENNAGATEAREA " "$out/$level.lef" || stop "$level.lef has no antenna values"
 for net in VDD VSS; do
   grep -q "^  PIN $net\$" "$out/$level.lef" || stop "$level.lef has no supply pin $net"
 done
@@ -135,7 +152,7 @@ done
 # ORIGIN
 # Only a change to what the views are built from marks the commit modified,
 # since other files of the tree change while a build runs.
-sources="constraints flow/$level flow/scripts signoff/$level.toml scripts/handoff.sh scripts/handoff.tcl Makefile"
+sources="constraints flow/$level flow/scripts signoff/$level.toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl Makefile"
 {
   echo "commit $(git rev-parse HEAD)$(git diff --quiet HEAD -- $sources || echo ' modified')"
   echo "database $database $digest"

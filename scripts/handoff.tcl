@@ -35,7 +35,9 @@ if {$view eq "physical"} {
   read_db $::env(HANDOFF_DB)
 
   # ABSTRACT
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  # Written without antenna values, which scripts/antenna_lef.tcl adds from
+  # this database in a session of its own.
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_WORK)/$level.bare.lef
 
   # NETLISTS
   # Without the cells that have no signal pin (fill), as sign-off writes the
