@@ -236,6 +236,108 @@ $(ABSTRACT_DIR)/ppm_channel_fast_budget.lib: $(ABSTRACT_DIR)/ppm_channel_fast.li
 .PHONY: abstract-ppm_channel
 abstract-ppm_channel: $(ABSTRACT) $(BUDGET_VIEWS)
 
+# PARTITION ANTENNA VIEW
+# The partition's abstract with the antenna areas of each signal pin, from the
+# final database and the cells' own LEFs. The top's ECO and its sign-off read
+# it; it differs from the abstract by its antenna lines only.
+ANTENNA_LEF_DIR = $(ppm_channel_DIR)/abstract_antenna
+ANTENNA_LEF     = $(ANTENNA_LEF_DIR)/ppm_channel.lef
+
+$(ANTENNA_LEF): $(ppm_channel_DIR)/final.odb $(ABSTRACT_DIR)/ppm_channel.lef $(ppm_channel_LEFS) scripts/antenna_lef.tcl
+	mkdir -p $(ANTENNA_LEF_DIR)
+	ANTENNA_DB=$< ANTENNA_LEF=$(ABSTRACT_DIR)/ppm_channel.lef ANTENNA_OUT=$@ ANTENNA_CELL_LEFS="$(ppm_channel_LEFS)" \
+	  $(OPENROAD) scripts/antenna_lef.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/12_abstract_antenna.log
+
+.PHONY: abstract-antenna-ppm_channel
+abstract-antenna-ppm_channel: $(ANTENNA_LEF)
+
+# RELEASE 1.1 ECO
+# Release 1.0's RTL, model, bench and flow stay as released, so the rules above
+# rebuild its databases exactly. The trigger holdoff is a patch applied to a
+# copy of the sources and an ECO on the released top's final database, with
+# the partition as released.
+ECO_DIR   = build/cygnus_ppm_eco
+ECO_SRC   = $(ECO_DIR)/src
+ECO_PATCH = eco/holdoff.patch
+ECO_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm_eco.json"))["files"]))')
+ECO_ENV   = LEVEL=cygnus_ppm BUILD_DIR=$(ECO_DIR) SETTINGS=$(cygnus_ppm_SETTINGS) SDC_FILE=$(cygnus_ppm_SDC) \
+            ABSTRACT_DIR=$(ABSTRACT_DIR)
+ECO_SIGNOFF = signoff run signoff/cygnus_ppm_eco.toml -j $(THREADS) -D channel_build=$(ppm_channel_DIR) \
+              -D channel_views=$(ABSTRACT_DIR) -D channel_lef=$(ANTENNA_LEF) -D released=$(cygnus_ppm_DIR)
+
+$(ECO_DIR)/stamps/src.sha: FORCE
+	$(call write_stamp,$@,$(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv)),/dev/null,)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/stamps/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# The patched RTL goes through the top's own synthesis in a folder of its own.
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory cygnus_ppm_DIR=$(ECO_DIR)/synth cygnus_ppm_RTL="$(ECO_RTL)" $(ECO_DIR)/synth/1_synth.v
+
+# The new logic alone, mapped as the top's synthesis maps; its cell count
+# bounds the cells that the ECO may add.
+$(ECO_DIR)/stamps/logic.sha: FORCE
+	$(call write_stamp,$@,eco/holdoff_logic.v eco/synth_logic.tcl rtl/ppm_clock_gate.v,/dev/null,)
+
+$(ECO_DIR)/patch/holdoff_logic.json: $(ECO_DIR)/stamps/logic.sha
+	mkdir -p $(ECO_DIR)/patch
+	TMPDIR=/tmp ECO_PATCH_DIR=$(ECO_DIR)/patch yosys -q -l $(ECO_DIR)/logs/0_logic.log -c eco/synth_logic.tcl
+	grep -A3 'cells$$' $(ECO_DIR)/patch/holdoff_logic_cells.rpt | head -1
+
+# ECO stage: the new logic placed and routed into the released final database
+$(ECO_DIR)/stamps/patch.sha: $(ECO_DIR)/patch/holdoff_logic.json $(cygnus_ppm_DIR)/final.odb $(ANTENNA_LEF) FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(cygnus_ppm_CONSTRAINTS) $(cygnus_ppm_TIMING_VIEWS) \
+	  $(SCRIPTS)/setup.tcl eco/eco_patch.tcl eco/pdn_repair.tcl,$(cygnus_ppm_SETTINGS),VIEWS SCAN GLOBAL ROUTE DETAILED ROUTE FILL)
+
+$(ECO_DIR)/9_eco_patch.odb: $(ECO_DIR)/stamps/patch.sha
+	$(ECO_ENV) ECO_START=$(cygnus_ppm_DIR)/final.odb ECO_PATCH_DIR=$(ECO_DIR)/patch PARTITION_ANTENNA_LEF=$(ANTENNA_LEF) \
+	  $(OPENROAD) eco/eco_patch.tcl 2>&1 | tee $(ECO_DIR)/logs/9_eco_patch.log
+
+# Repair of what sign-off's extraction of the patched database shows
+$(ECO_DIR)/stamps/eco_parasitics.sha: $(ECO_DIR)/9_eco_patch.odb eco-synth FORCE
+	$(call write_stamp,$@,$(ECO_DIR)/9_eco_patch.odb signoff/cygnus_ppm_eco.toml,$(cygnus_ppm_SETTINGS),VIEWS)
+
+$(ECO_DIR)/eco/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/stamps/eco_parasitics.sha
+	$(ECO_SIGNOFF) --only parasitics -D layout=9_eco_patch --out $(ECO_DIR)/eco 2>&1 | tee $(ECO_DIR)/logs/10_eco_parasitics.log
+	grep -q '^PASS  parasitics' $(ECO_DIR)/logs/10_eco_parasitics.log
+
+$(ECO_DIR)/stamps/eco.sha: $(ECO_DIR)/9_eco_patch.odb $(ECO_DIR)/eco/parasitics/slow_1p08V_125C.spef FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(ECO_DIR)/eco/parasitics/fast_1p32V_m40C.spef $(cygnus_ppm_CONSTRAINTS) \
+	  $(cygnus_ppm_TIMING_VIEWS) $(SCRIPTS)/setup.tcl eco/eco_repair.tcl,$(cygnus_ppm_SETTINGS),VIEWS DETAILED ROUTE ECO)
+
+$(ECO_DIR)/10_eco.odb: $(ECO_DIR)/stamps/eco.sha
+	$(ECO_ENV) ECO_PARASITICS=$(ECO_DIR)/eco/parasitics $(OPENROAD) eco/eco_repair.tcl 2>&1 | tee $(ECO_DIR)/logs/10_eco.log
+
+# Fill, final views and GDS, by the released flow's own final stage and stream
+$(ECO_DIR)/stamps/final.sha: $(ECO_DIR)/10_eco.odb FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(cygnus_ppm_CONSTRAINTS) $(cygnus_ppm_TIMING_VIEWS) \
+	  $(SCRIPTS)/setup.tcl $(SCRIPTS)/final.tcl,$(cygnus_ppm_SETTINGS),VIEWS FILL REPORT)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sha
+	$(ECO_ENV) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(ECO_DIR)/logs/10_final.log
+
+$(ECO_DIR)/stamps/gds.sha: $(ECO_DIR)/final.odb $(cygnus_ppm_GDS_IN) FORCE
+	$(call write_stamp,$@,$(filter-out FORCE,$^) $(ECO_DIR)/final.def $(cygnus_ppm_LEFS) $(SCRIPTS)/stream.py,$(cygnus_ppm_SETTINGS),VIEWS)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds.sha
+	klayout -b -r $(SCRIPTS)/stream.py -rd design=cygnus_ppm -rd def_file=$(ECO_DIR)/final.def \
+	  -rd lef_files="$(cygnus_ppm_LEFS)" -rd gds_files="$(cygnus_ppm_GDS_IN)" -rd out_file=$(@:.gds=_partial.gds) \
+	  2>&1 | tee $(ECO_DIR)/logs/11_stream.log
+	mv $(@:.gds=_partial.gds) $@
+
+.PHONY: eco eco-patch
+eco-patch: $(ECO_DIR)/9_eco_patch.odb
+	@cat $(ECO_DIR)/reports/9_eco_patch.rpt
+eco: eco-synth $(ECO_DIR)/final.gds
+	@grep -B1 -A20 '^SUMMARY' $(ECO_DIR)/reports/final.rpt | head -20
+
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
 # database: unconstrained endpoints, constraints that match nothing, illegal
@@ -285,12 +387,15 @@ signoff: all
 HANDOFF_DIR = build/handoff
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
   $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
-HANDOFF_PARTITION_LIBS = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/ppm_channel/ppm_channel_$(corner).lib)
+# The top's LEF sums the partition's antenna areas from the partition's own
+# hand-off LEF, so that comes first too.
+HANDOFF_PARTITION_LIBS = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/ppm_channel/ppm_channel_$(corner).lib) \
+  $(HANDOFF_DIR)/ppm_channel/ppm_channel.lef
 
 # $(1) level
 define HANDOFF_RULES
 $(1)_HANDOFF_INPUTS = $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds $$($(1)_CONSTRAINTS) constraints/$(1)_shift.sdc \
-  $$(wildcard $$(SIGNOFF_OUT)/$(1)/report.json) signoff/$(1).toml scripts/handoff.sh scripts/handoff.tcl
+  $$(wildcard $$(SIGNOFF_OUT)/$(1)/report.json) signoff/$(1).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
 
 $$(HANDOFF_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_PARTITION_LIBS)) FORCE
 	@for file in $$($(1)_HANDOFF_INPUTS); do \

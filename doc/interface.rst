@@ -324,7 +324,9 @@ Every pulse that enters the engine is fitted, counted in the histograms and give
 Gate and trigger
 ----------------
 
-A trigger is a slot in which ``trigger`` is 1. While an acquisition runs and the gate generator is idle, a trigger in slot t is accepted: the gate is open in slots t + D to t + D + W - 1, with D = ``GATE_DELAY`` and W = ``GATE_WIDTH``, and the generator is busy from slot t to slot t + max(D + W, 1) - 1. A trigger in a busy slot, including the last open slot, is ignored and counted in ``TRIG_IGNORED``; one in the slot after the gate closes is accepted. Triggers outside an acquisition are ignored and not counted. ``STOP`` closes the gate and returns the generator to idle. The gate and the acquisition flag of a slot reach all four channels with the slot's samples, so every channel sees a gate edge on the same sample.
+A trigger is a slot in which ``trigger`` is 1. While an acquisition runs and the gate generator is idle, a trigger in slot t is accepted: the gate is open in slots t + D to t + D + W - 1, with D = ``GATE_DELAY`` and W = ``GATE_WIDTH``, and the generator is busy from slot t to slot t + max(D + W, H, 1) - 1, with H = ``TRIG_HOLDOFF``. D, W and H are taken as they stand in slot t. A trigger in a busy slot, including the last open slot, is ignored and counted in ``TRIG_IGNORED``; the first trigger after the busy span is accepted. Triggers outside an acquisition are ignored and not counted. ``STOP`` closes the gate and returns the generator to idle, holdoff included. The gate and the acquisition flag of a slot reach all four channels with the slot's samples, so every channel sees a gate edge on the same sample.
+
+The holdoff (release 1.1) only lengthens the span in which triggers are ignored. The gate opens and closes as it did in release 1.0, and a width written while a window runs still moves that window's gate as stated under Registers. With H of 0 or 1, or with H at most D + W, the generator behaves as in release 1.0. A radar trigger line that rings after the gate closes is the case it serves: with H above D + W, triggers in slots t + D + W to t + H - 1 are ignored and counted, and a trigger in slot t + H is accepted.
 
 Time stamps
 -----------
@@ -464,6 +466,11 @@ Top registers (``apb_paddr[15]`` = 0):
      - R
      - 0
      - Descriptors dropped at a full FIFO, saturating
+   * - 0x0028
+     - ``TRIG_HOLDOFF``
+     - RW
+     - 0
+     - H, bits 23:0: the shortest span in slots from an accepted trigger to the next accepted one (release 1.1; unmapped in release 1.0)
 
 Commands:
 
@@ -472,7 +479,7 @@ Commands:
 - ``CLEAR`` zeroes the CCDF and pulse histograms and the counters of all four channels. It takes 512 cycles, during which the channels are not idle. It is refused while an acquisition runs or while any channel is not idle.
 - Only one command bit may be set in one write; a write with more than one is refused. A write with none has no effect and is not refused.
 
-The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels. ``GATE_DELAY`` and ``GATE_WIDTH`` written during an acquisition apply from the next accepted trigger, and a new width also applies to a gate already open, so tests write them between acquisitions.
+The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels. ``GATE_DELAY``, ``GATE_WIDTH`` and ``TRIG_HOLDOFF`` written during an acquisition apply from the next accepted trigger, and a new width also applies to a gate already open, so tests write them between acquisitions. A new width does not change the busy span of the running window, which was fixed in the slot of its trigger. ``TRIG_HOLDOFF`` is reset by the ``clk`` domain's reset, like the other top registers.
 
 Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the channel and ``apb_paddr[12:2]`` is the word address (``cfg_addr``; bit 11 of ``cfg_addr`` is 0).
 
