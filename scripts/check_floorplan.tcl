@@ -1,5 +1,6 @@
 # FLOORPLAN_DB=build/LEVEL/6_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
-# Exits 1 on a failed item and 2 when the database or the flow's settings can't be read.
+# Exits 1 on a failed item and 2 when the database or the flow's settings can't be read. The settings are the level's
+# own in flow/, or the file named in FLOORPLAN_SETTINGS.
 
 set failures 0
 
@@ -162,8 +163,9 @@ if {[catch {
   set block [ord::get_db_block]
   set level [$block getName]
   set root [file dirname [file dirname [file normalize [info script]]]]
+  set settings_file [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : [file join $root flow $level settings.tcl]}]
   set settings [interp create]
-  $settings eval [list source [file join $root flow $level settings.tcl]]
+  $settings eval [list source $settings_file]
   puts "Floorplan check of $level on $::env(FLOORPLAN_DB)"
 
   set die [$block getDieArea]

@@ -1,10 +1,11 @@
 #!/bin/bash
-# Usage: scripts/flat_timing.sh [--signoff DIR] [--out DIR] [--excerpts DIR]
+# Usage: scripts/flat_timing.sh [--signoff DIR] [--top NAME] [--out DIR] [--excerpts DIR]
 #        scripts/flat_timing.sh --estimate PARTITION_DB TOP_DB [--out DIR] [--excerpts DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 signoff_dir=build/signoff
+top_name=cygnus_ppm
 out=build/checks/flat
 excerpts=""
 estimate=0
@@ -17,6 +18,7 @@ stop() {
 while [ $# -gt 0 ]; do
   case $1 in
     --signoff) signoff_dir=${2:?}; shift 2 ;;
+    --top) top_name=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --excerpts) excerpts=${2:?}; shift 2 ;;
     --estimate) estimate=1; partition_db=${2:-}; top_db=${3:-}; shift 3 || stop "--estimate takes two databases" ;;
@@ -36,18 +38,22 @@ declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 # VIEWS
 # Sign-off's netlists of the final databases and the SPEF that it extracted
 # from them at each corner. A missing view fails the check. Wires estimated
-# from placement are used only when asked for with --estimate.
+# from placement are used only when asked for with --estimate. --top names
+# the top's sign-off run, so that an ECO of the top is timed over the same
+# partition run. Its design is still the module cygnus_ppm.
+declare -A run_name=([ppm_channel]=ppm_channel [cygnus_ppm]=$top_name)
 if [ $estimate -eq 0 ]; then
   for level in ppm_channel cygnus_ppm; do
-    [ -s "$signoff_dir/$level/layout/final.v" ] || stop "no sign-off netlist $signoff_dir/$level/layout/final.v"
+    run_dir=$signoff_dir/${run_name[$level]}
+    [ -s "$run_dir/layout/final.v" ] || stop "no sign-off netlist $run_dir/layout/final.v"
     for corner in slow fast; do
-      spef=$signoff_dir/$level/parasitics/${corner_name[$corner]}.spef
+      spef=$run_dir/parasitics/${corner_name[$corner]}.spef
       [ -s "$spef" ] || stop "no sign-off SPEF $spef"
       grep -m1 -q "^\*DESIGN \"$level\"" "$spef" || stop "$spef is not an extraction of $level"
     done
   done
   partition_netlist=$signoff_dir/ppm_channel/layout/final.v
-  top_netlist=$signoff_dir/cygnus_ppm/layout/final.v
+  top_netlist=$signoff_dir/$top_name/layout/final.v
   tree=1
   parasitics="extracted by sign-off in $signoff_dir"
   kind=extracted
@@ -86,7 +92,7 @@ for mode in func shift; do
   for corner in slow fast; do
     if [ $estimate -eq 0 ]; then
       partition_spef=$signoff_dir/ppm_channel/parasitics/${corner_name[$corner]}.spef
-      top_spef=$signoff_dir/cygnus_ppm/parasitics/${corner_name[$corner]}.spef
+      top_spef=$signoff_dir/$top_name/parasitics/${corner_name[$corner]}.spef
     else
       partition_spef=$out/views/ppm_channel.spef
       top_spef=$out/views/cygnus_ppm.spef

@@ -3,7 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# XPROP_DESIGN and XPROP_BENCH name another design file and bench, such as
+# those of an ECO's patched copy.
 out=${XPROP_DIR:-build/xprop}
+design=${XPROP_DESIGN:-designs/cygnus_ppm.json}
+bench=${XPROP_BENCH:-tb/cygnus_ppm_xprop_tb.v}
 
 fail() {
   echo "XPROP FAIL: $*"
@@ -26,12 +30,17 @@ models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
 for model in "${models[@]}"; do
   [ -f "$model" ] || fail "missing model $model"
 done
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/cygnus_ppm.json'))['files']))") \
-  || fail "designs/cygnus_ppm.json cannot be read"
+[ -f "$bench" ] || fail "missing bench $bench"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "$design cannot be read"
+for file in $files; do
+  [ -f "$file" ] || fail "$design lists $file, which is missing"
+done
+echo "XPROP design $design, bench $bench"
 
 # COMPILE AND RUN
 timeout 600 iverilog -g2012 -DFUNCTIONAL -o "$out/xprop.vvp" -s cygnus_ppm_xprop_tb \
-  tb/cygnus_ppm_xprop_tb.v $files "${models[@]}" > "$out/compile.log" 2>&1
+  "$bench" $files "${models[@]}" > "$out/compile.log" 2>&1
 status=$?
 [ $status -eq 0 ] || { tail -20 "$out/compile.log"; fail "compilation ended with status $status (see $out/compile.log)"; }
 
