@@ -350,8 +350,9 @@ ci-place: $(ppm_channel_DIR)/5_gpl.odb
 all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds-cygnus_ppm
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and the target fails if any of them failed. Only
+# Both levels to GDS and the release 1.1 ECO of the top, the sign-off command
+# on the partition, the 1.0 top and the ECO top, then the project's own checks
+# on both tops. Every step runs, and the target fails if any of them failed. Only
 # the top draws TopMetal2, and its GDS holds the partitions' too. The strict
 # antenna deck reads the top's GDS alone for the same reason: a partition's
 # nets are joined to the top's wires there, as they are fabricated.
@@ -361,7 +362,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 FLAT_EXCERPTS ?=
 .PHONY: signoff
-signoff: all
+signoff: all eco
 	@failed=0; \
 	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
 	run signoff run signoff/ppm_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel; \
@@ -376,6 +377,17 @@ signoff: all
 	done; \
 	run scripts/check_tm2_spacing.py $(cygnus_ppm_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $(cygnus_ppm_DIR)/final.gds cygnus_ppm; \
+	run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm_eco; \
+	run env XPROP_DESIGN=designs/cygnus_ppm_eco.json XPROP_BENCH=$(ECO_SRC)/tb/cygnus_ppm_xprop_tb.v \
+	  XPROP_DIR=build/xprop_eco scripts/run_xprop.sh; \
+	run env SCAN_DIR=build/checks/scan_eco scripts/scan_shift.sh $(ppm_channel_DIR)/final.odb $(ECO_DIR)/final.odb; \
+	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) --top cygnus_ppm_eco --out build/checks/flat_eco \
+	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_eco); \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel/report.json \
+	  --top $(SIGNOFF_OUT)/cygnus_ppm_eco/report.json --top-name cygnus_ppm_eco; \
+	run env FLOORPLAN_DB=$(ECO_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run scripts/check_tm2_spacing.py $(ECO_DIR)/final.gds; \
+	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_eco scripts/antenna_strict.sh $(ECO_DIR)/final.gds cygnus_ppm; \
 	echo "signoff: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
