@@ -404,10 +404,19 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_p
 HANDOFF_PARTITION_LIBS = $(foreach corner,slow typ fast,$(HANDOFF_DIR)/ppm_channel/ppm_channel_$(corner).lib) \
   $(HANDOFF_DIR)/ppm_channel/ppm_channel.lef
 
+# Release 1.1 hands off the ECO top and the partition as released;
+# HANDOFF_RELEASE=1.0 takes the released top instead.
+HANDOFF_RELEASE ?= 1.1
+ppm_channel_HANDOFF_BUILD   = $(ppm_channel_DIR)
+ppm_channel_HANDOFF_SIGNOFF = ppm_channel
+cygnus_ppm_HANDOFF_BUILD    = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(cygnus_ppm_DIR),$(ECO_DIR))
+cygnus_ppm_HANDOFF_SIGNOFF  = $(if $(filter 1.0,$(HANDOFF_RELEASE)),cygnus_ppm,cygnus_ppm_eco)
+
 # $(1) level
 define HANDOFF_RULES
-$(1)_HANDOFF_INPUTS = $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.gds $$($(1)_CONSTRAINTS) constraints/$(1)_shift.sdc \
-  $$(wildcard $$(SIGNOFF_OUT)/$(1)/report.json) signoff/$(1).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
+$(1)_HANDOFF_INPUTS = $$($(1)_HANDOFF_BUILD)/final.odb $$($(1)_HANDOFF_BUILD)/final.gds $$($(1)_CONSTRAINTS) \
+  constraints/$(1)_shift.sdc $$(wildcard $$(SIGNOFF_OUT)/$$($(1)_HANDOFF_SIGNOFF)/report.json) \
+  signoff/$$($(1)_HANDOFF_SIGNOFF).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
 
 $$(HANDOFF_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_PARTITION_LIBS)) FORCE
 	@for file in $$($(1)_HANDOFF_INPUTS); do \
@@ -415,8 +424,8 @@ $$(HANDOFF_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_PAR
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_HANDOFF_INPUTS),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
 
 $$(call handoff_views,$(1)) &: $$(HANDOFF_DIR)/stamps/$(1).sha
-	THREADS=$$(THREADS) LEVEL_DIR=$$($(1)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_DIR) \
-	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_DIR)/logs/$(1).log
+	THREADS=$$(THREADS) LEVEL_DIR=$$($(1)_HANDOFF_BUILD) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_DIR) \
+	  SIGNOFF_NAME=$$($(1)_HANDOFF_SIGNOFF) scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_DIR)/logs/$(1).log
 endef
 
 $(eval $(call HANDOFF_RULES,ppm_channel))

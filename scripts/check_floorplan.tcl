@@ -417,8 +417,9 @@ if {[catch {
     set allowed {Metal1 TopMetal1 TopMetal2}
   }
 
-  # Grid shapes by layer. At the top, Metal5 may carry only via landing pads (no side over 10 um), so that it stays
-  # free for signals over the descriptor SRAMs.
+  # Grid shapes by layer. At the top, Metal2 to Metal5 may carry only the pieces of via stacks (no side over 10 um):
+  # landing pads, and the short Metal4 links that the ECO of release 1.1 adds between a rail and the stack of the
+  # next rail of its net. Metal5 so stays free for signals over the descriptor SRAMs.
   set layers {}
   set stray {}
   foreach net [$block getNets] {
@@ -429,7 +430,7 @@ if {[catch {
         set layer [[$box getTechLayer] getName]
         dict incr layers $layer
         if {$layer in $allowed} continue
-        if {$level ne "ppm_channel" && $layer eq "Metal5" && [um [$box getDX]] <= 10.0 && [um [$box getDY]] <= 10.0} continue
+        if {$level ne "ppm_channel" && $layer in {Metal2 Metal3 Metal4 Metal5} && [um [$box getDX]] <= 10.0 && [um [$box getDY]] <= 10.0} continue
         lappend stray "[$net getName] $layer [box_text $box]"
       }
     }

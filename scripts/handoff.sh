@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 level=$1
 handoff_dir=${HANDOFF_DIR:-build/handoff}
 signoff_out=${SIGNOFF_OUT:-build/signoff}
+signoff_name=${SIGNOFF_NAME:-$level}
 threads=${THREADS:-4}
 out=$handoff_dir/$level
 work=$handoff_dir/work/$level
@@ -42,11 +43,11 @@ sys.exit(sys.argv[2] not in inputs.values())
 # EXTRACTION
 # Sign-off's parasitics where its last run read this very database. Otherwise
 # sign-off's extraction is run alone into a folder of its own.
-source_run=$signoff_out/$level
+source_run=$signoff_out/$signoff_name
 if ! read_database "$source_run" || [ -n "${HANDOFF_EXTRACT:-}" ]; then
   source_run=$handoff_dir/extraction/$level
   echo "HANDOFF $level: extracting $database with sign-off into $source_run"
-  signoff run signoff/$level.toml --only parasitics -j "$threads" --out "$source_run" \
+  signoff run signoff/$signoff_name.toml --only parasitics -j "$threads" --out "$source_run" \
     || stop "sign-off's extraction failed (see $source_run)"
   read_database "$source_run" || stop "sign-off's extraction did not read $database"
 fi
@@ -152,7 +153,8 @@ done
 # ORIGIN
 # Only a change to what the views are built from marks the commit modified,
 # since other files of the tree change while a build runs.
-sources="constraints flow/$level flow/scripts signoff/$level.toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl Makefile"
+sources="constraints flow/$level flow/scripts signoff/$signoff_name.toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl Makefile"
+[ "$signoff_name" = "$level" ] || sources="$sources eco designs/$signoff_name.json"
 {
   echo "commit $(git rev-parse HEAD)$(git diff --quiet HEAD -- $sources || echo ' modified')"
   echo "database $database $digest"

@@ -35,6 +35,11 @@ step signoff_ppm_channel \
   signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/ppm_channel"
 step signoff_cygnus_ppm \
   signoff run signoff/cygnus_ppm.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/cygnus_ppm"
+# Release 1.1: the patch applied to a copy of the released sources, and the
+# ECO configuration's bench, coverage and mutants on the patched RTL
+step eco_src make eco-src
+step signoff_cygnus_ppm_eco \
+  signoff run signoff/cygnus_ppm_eco.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/cygnus_ppm_eco"
 step xprop scripts/run_xprop.sh
 step formal_fit_queue formal/run.sh
 step ci_place make ci-place THREADS="$JOBS"
