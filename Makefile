@@ -332,7 +332,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds.sha
 	  2>&1 | tee $(ECO_DIR)/logs/11_stream.log
 	mv $(@:.gds=_partial.gds) $@
 
-.PHONY: eco eco-patch
+# The picture of the ECO region in the run record
+$(ECO_DIR)/eco_region.png: $(ECO_DIR)/final.odb eco/picture.tcl
+	ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/picture.tcl 2>&1 | tee $(ECO_DIR)/logs/12_picture.log
+
+.PHONY: eco eco-patch eco-picture
+eco-picture: $(ECO_DIR)/eco_region.png
 eco-patch: $(ECO_DIR)/9_eco_patch.odb
 	@cat $(ECO_DIR)/reports/9_eco_patch.rpt
 eco: eco-synth $(ECO_DIR)/final.gds

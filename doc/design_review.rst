@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read before design work, one kind of fault at a time (ordinary operation; limits, errors and mode changes; budgets), by working concrete cases through it. Each fault found is a row below, with the fix now in the specification and the test or run that covers it. Rows S1 to S3 came from a second reading of the plan and the statement of work. Rows A1 to A3 record changes to the architecture made during implementation, and rows C1 to C5 faults found in the implementation after the first full pass (run so03). A row is closed when its fix is in the design and the test or run that covers it passes on the signed-off databases (run so05).
+The plan was read before design work, one kind of fault at a time (ordinary operation; limits, errors and mode changes; budgets), by working concrete cases through it. Each fault found is a row below, with the fix now in the specification and the test or run that covers it. Rows S1 to S3 came from a second reading of the plan and the statement of work. Rows A1 to A3 record changes to the architecture made during implementation, and rows C1 to C5 faults found in the implementation after the first full pass (run so03). A row is closed when its fix is in the design and the test or run that covers it passes on the signed-off databases (run so05). Rows E1 to E8 are the reading of the release 1.1 change, the trigger holdoff, before it was made; they close on the ECO's sign-off run (so07).
 
 .. list-table::
    :header-rows: 1
@@ -138,4 +138,52 @@ The plan was read before design work, one kind of fault at a time (ordinary oper
      - low
      - Soft blockages over the channels, held hard while the placement stage legalizes; only repeaters, clock-tree cells and physical cells may be placed there later.
      - Floorplan check on the final top database, seen to fail on run t05 (run so05)
+     - closed
+   * - E1
+     - The released bench's ``registers`` run probes 0x0028 as unmapped and expects ``apb_pslverr``. With ``TRIG_HOLDOFF`` there, the run fails on the patched RTL, so "H = 0 gives release 1.0's behaviour" is false at that address.
+     - high
+     - Behaviour equal to release 1.0 apart from accesses to 0x0028. The patch moves the unmapped probe to 0x002C and reads back the new register there.
+     - Patched ``+test=registers``: reset value, all ones read back as 0x00FF_FFFF, unmapped 0x002C (ECO sign-off ``bench``); the released RTL fails it
+     - closed
+   * - E2
+     - D = 0, W = 10, a trigger at t, W = 2 written at t + 3: in release 1.0 the gate closes and opens again at t + 8, since the live width is compared with the slots left. Widening the window to H would move that opening to the end of a longer window.
+     - high
+     - The holdoff widens only the span in which triggers are ignored, taken with D, W and H at slot t. The gate and the live-width rule stay as in release 1.0, since the holdoff has its own count beside the window's.
+     - ``+test=holdoff``: this case on the model with the literal figures; on the design scaled to D 0, W 80 cut to 16 (and D 8, W 72 with H 100), gate open again at exactly t + 64, triggers at t + 79, t + 80, t + 99 and t + 100
+     - closed
+   * - E3
+     - A goal that the partitions stay byte-identical contradicts the antenna-annotated partition LEF, and no sign-off figure compares files.
+     - high
+     - No such goal. The ECO reads the released partition build, and the annotated LEF differs from the abstract by its antenna lines only.
+     - ECO run record e01 (diff of the two LEFs)
+     - closed
+   * - E4
+     - ``cells_added`` bounded by "the changed logic synthesized alone" has no defined base, and whole modules would make the bound far too kind.
+     - medium
+     - N is the count of the new logic alone (register, decode and read-back, holdoff count and compare), mapped as the top is mapped, without the mapper's buffers: N = 330. The goal is 2 x N = 660.
+     - ECO configuration's goals (run so07)
+     - closed
+   * - E5
+     - ``STOP`` inside a holdoff: if the holdoff count survived the stop, the first trigger of the next acquisition would be ignored.
+     - medium
+     - ``STOP`` clears the holdoff count and flag together with the window.
+     - ``+test=holdoff``: ``STOP`` inside a 5,000-slot holdoff, then ``START`` and a trigger accepted at once
+     - closed
+   * - E6
+     - A ``clk`` reset inside a holdoff must clear both H and the running holdoff, or a trigger after the reset is ignored.
+     - medium
+     - ``TRIG_HOLDOFF``, the count and the flag reset with the ``clk`` domain.
+     - ``+test=holdoff``: ``rst_n`` inside a holdoff with H = 0xFF_FFFF, H reads 0 after and triggers in two consecutive slots are both accepted
+     - closed
+   * - E7
+     - The boundary of the span: a count that ends one slot early or late accepts a trigger in slot t + H - 1 or ignores one in slot t + H.
+     - medium
+     - The count is loaded with H at the accepted trigger and the flag stays set while more than one slot is left, so slots t + 1 to t + H - 1 are held.
+     - ``+test=holdoff``: triggers at t + H - 1 (ignored) and t + H (accepted) for H = 40, 50, 60, 100 and 170; copies of the RTL one slot short and one slot long fail it
+     - closed
+   * - E8
+     - An H written during an acquisition could apply to the holdoff already running.
+     - low
+     - H is read only in the slot of an accepted trigger.
+     - ``+test=holdoff``: H 50, then 120 written while the holdoff runs; t + 49 ignored, t + 50 accepted, then t + 169 and t + 170
      - closed

@@ -146,6 +146,20 @@ The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` 
 
 A transfer starts on ``apb_psel`` while the bridge is idle, whether ``apb_penable`` is already high or not. An access whose setup phase falls while the ``pclk`` half is still in reset is therefore started in its access phase, and ``apb_pready`` stays low until it completes (design review R5).
 
+Trigger holdoff (release 1.1)
+-----------------------------
+
+A radar's trigger line can ring and re-trigger the gate generator just after a gate closes. Release 1.1 adds ``TRIG_HOLDOFF`` (H, 0x0028), which sets the shortest span from an accepted trigger to the next accepted one. The gate itself is untouched. The window's own count (``slots_left``) still runs max(D + W, 1) slots from the trigger and still compares the live width with the slots left, and a second count beside it holds triggers off:
+
+- ``holdoff_left`` is loaded with H at an accepted trigger and counts down by one a slot while the holdoff runs.
+- ``holding`` is a register that is set while more than one slot of the holdoff is left, so slots t + 1 to t + H - 1 are held. Registering it keeps the 24-bit compare off the accept path.
+- A trigger is accepted only while neither the window nor the holdoff runs, and ignored and counted in ``TRIG_IGNORED`` while either runs. The span in which triggers are ignored is therefore max(D + W, H, 1) slots, with D, W and H taken at the trigger.
+- ``STOP`` clears both counts, and the ``clk`` reset clears them and H.
+
+With H of 0 or 1, or at most D + W, the flag never outlasts the window, so the generator behaves exactly as in release 1.0. The register block decodes word 10 of the top space as ``TRIG_HOLDOFF``, which release 1.0 refused as unmapped, and reads it back with bits 31:24 at 0.
+
+Release 1.1 is built as a functional ECO on release 1.0's routed top, with the partitions as released. The RTL, model and bench changes are a patch (``eco/holdoff.patch``) that the build applies to a copy of the released sources. The ECO stage takes the new logic from that RTL, mapped on its own, and places it into free sites beside the gate generator and the register block without moving a released cell. Its 49 registers are scan flops on the top's ``clk`` chains, which stay balanced at 1,774 each. The run record (e01) gives how it was built and what it changed.
+
 Size and FIR_TAPS
 -----------------
 
@@ -315,7 +329,7 @@ The table gives, for each port group, the worst figure over its pins at each pla
 Scan
 ----
 
-Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
 
 Verification
 ------------

@@ -17,6 +17,24 @@ cygnus_ppm,setup_slack_ns,0.393535
 cygnus_ppm,synth_cells,6938
 cygnus_ppm,timed_endpoints,14246
 cygnus_ppm,wire_length_um,1.33055e+06
+cygnus_ppm_eco,bench_dropped_pulses,0
+cygnus_ppm_eco,bench_dropped_samples,0
+cygnus_ppm_eco,bench_samples_per_cycle,4
+cygnus_ppm_eco,bench_trace_latency_max,9
+cygnus_ppm_eco,bench_trace_latency_spread,0
+cygnus_ppm_eco,cell_area_um2,248769
+cygnus_ppm_eco,core_area_um2,6.45265e+06
+cygnus_ppm_eco,die_area_um2,6.45265e+06
+cygnus_ppm_eco,excepted_endpoints,376
+cygnus_ppm_eco,exceptions,14
+cygnus_ppm_eco,hold_slack_ns,0.035108
+cygnus_ppm_eco,max_delays_ns,28.333
+cygnus_ppm_eco,period_ns,8.333
+cygnus_ppm_eco,power_mw,59.616
+cygnus_ppm_eco,setup_slack_ns,0.381812
+cygnus_ppm_eco,synth_cells,7295
+cygnus_ppm_eco,timed_endpoints,14542
+cygnus_ppm_eco,wire_length_um,1.37968e+06
 ppm_channel,cell_area_um2,296114
 ppm_channel,core_area_um2,1.1805e+06
 ppm_channel,die_area_um2,1.21386e+06
