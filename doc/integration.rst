@@ -5,6 +5,8 @@ Cygnus-PPM is delivered as one hard block, the top level ``cygnus_ppm``, 2,319.3
 
 Figures marked so05 come from the sign-off run of that name, on the partition of run p08 and the top of run t07. Both levels gave SIGNOFF PASS in so05. The pin positions are read from the same databases.
 
+Release 1.1 adds the trigger holdoff register ``TRIG_HOLDOFF`` as a functional ECO on that top (run e01), which gave SIGNOFF PASS in so07 under the ECO's own configuration. The ECO keeps the ports, pin shapes and order, outline, every released cell's place and the clock tree as released, and the partition is release 1.0's. Figures marked so07 are release 1.1's top; where this note gives only an so05 figure, the ECO did not change it by more than its last digit.
+
 Clocks, resets and modes
 ------------------------
 
@@ -134,21 +136,21 @@ Full scan at both levels. The top has six chains, and chains 0 to 3 run through 
    * - Chain
      - Clock
      - Path
-     - Length (so05)
+     - Length (so05; so07)
    * - 0 to 3
      - ``clk``
-     - ``scan_in[k]``, partition k's chain 0 (840 flops), its chain 1 (839), 85 top flops near that partition, ``scan_out[k]``
-     - 1,764
+     - ``scan_in[k]``, partition k's chain 0 (840 flops), its chain 1 (839), 85 top flops near that partition (95 in release 1.1), ``scan_out[k]``
+     - 1,764; 1,774
    * - 4
      - ``clk``
      - ``scan_in[4]``, top flops only, ``scan_out[4]``
-     - 1,765
+     - 1,765; 1,774
    * - 5
      - ``pclk``
      - ``scan_in[5]``, every ``pclk`` flop, ``scan_out[5]``
      - 92
 
-Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so05). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
+Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles, and 1,774 in release 1.1, whose 49 new registers joined the five ``clk`` chains where each passes nearest. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so05, and so07 for release 1.1). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
 Power
 -----
@@ -187,7 +189,7 @@ The top has one supply pair, ``VDD`` and ``VSS``, with no power domains. The SRA
      - Straps across the whole die, over the partitions too, joined to the partitions' TopMetal1 straps where they cross. They are the top's supply pins
      - 3.6 um, each net every 60.48 um, ``VSS`` at y = 15.12 um and ``VDD`` at 45.36 um (46 straps each)
 
-The chip's grid must join the top at the ends of its TopMetal2 straps, on both the west and the east die edge. TopMetal2 is the kit's last metal, so the straps cannot be reached from above. The static drop of ``VDD`` was 0.144% inside the partition and 0.115% at the top, 0.260% together, and that of ``VSS`` 0.088% and 0.402%, 0.490% together, against the specification's 3% (so05). Note that sign-off takes each supply pin whole as a source, and the top's pins are its straps over their full length, so the drop along a strap from the die edge to the middle of the die is not in that figure. At 0.0145 ohm per square, a 3.6 um strap is about 9.3 ohm from edge to edge. The top draws about 49 mA in the workload (59.3 mW with the partitions, so05), or 1.1 mA per strap of each net, which gives an estimated 1.3 mV (0.10%) more at the middle when both ends are fed, and about four times that when only one is. The chip's own drop up to the strap ends comes on top of these. The straps are 3.6 um wide, so the kit's wide-line spacing rule for TopMetal2 (TM2.bR, 5 um beside a line over 5 um wide for more than 50 um) never applies inside the top. A chip ring wider than 5 um that runs along the west or east edge must keep 5 um from any top strap it runs beside, and meets the strap ends at right angles only.
+The chip's grid must join the top at the ends of its TopMetal2 straps, on both the west and the east die edge. TopMetal2 is the kit's last metal, so the straps cannot be reached from above. The static drop of ``VDD`` was 0.144% inside the partition and 0.115% at the top, 0.260% together, and that of ``VSS`` 0.088% and 0.402%, 0.490% together, against the specification's 3% (so05). Release 1.1 joins a Metal1 ``VSS`` rail beside the upper descriptor SRAM, which had no via stack along the SRAM, to the next ``VSS`` rail (run ir01). The top's drop is then 0.116% on ``VDD`` and 0.155% on ``VSS``, 0.260% and 0.244% with the partition's (so07). Note that sign-off takes each supply pin whole as a source, and the top's pins are its straps over their full length, so the drop along a strap from the die edge to the middle of the die is not in that figure. At 0.0145 ohm per square, a 3.6 um strap is about 9.3 ohm from edge to edge. The top draws about 49 mA in the workload (59.3 mW with the partitions, so05), or 1.1 mA per strap of each net, which gives an estimated 1.3 mV (0.10%) more at the middle when both ends are fed, and about four times that when only one is. The chip's own drop up to the strap ends comes on top of these. The straps are 3.6 um wide, so the kit's wide-line spacing rule for TopMetal2 (TM2.bR, 5 um beside a line over 5 um wide for more than 50 um) never applies inside the top. A chip ring wider than 5 um that runs along the west or east edge must keep 5 um from any top strap it runs beside, and meets the strap ends at right angles only.
 
 Layers and blockages
 --------------------
@@ -205,14 +207,19 @@ Inside the top:
 Antennas
 --------
 
-The partition's abstract carries no antenna areas, so the top's antenna check cannot see a long top wire that ends on a partition pin, and sign-off notes the partition inputs as not checked at the top for that reason. Two sets of diodes (sg13g2_antennanp) cover these wires:
+Both LEF views carry antenna areas on their signal pins, so an antenna check at the level above sees what lies behind each pin (release 1.1). They are written into the abstract from the final database and the cells' own LEFs by ``scripts/antenna_lef.tcl``. A pin's ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on its net inside the level, and its ``ANTENNADIFFAREA`` the sum of the diffusion areas there, which are those of the diodes and the driver. Each pin has one figure of each kind, on its own layer. The views differ from those of release 1.0 by these lines only.
+
+- In the partition, every input but ``clk`` has its diode's 2.0154 um2 and the gates it feeds, and every output its driver's diffusion. The eight unread inputs (``cfg_wdata[31:26]``, ``sample_data[15:14]``) have the diode only.
+- At the top, every input has the gates it feeds, except the 11 unread ones, which have nothing behind them and carry no figure. ``scan_in[0]`` also has a diode that antenna repair placed on it, and every output has its driver's diffusion.
+
+Sign-off's antenna check at the top reads the partition master held in the top's database, so the ECO of release 1.1 sets the annotated figures on that master. Its check then counts the gates behind the 252 partition pins of the four instances, and passes (so07). Two sets of diodes (sg13g2_antennanp) cover the top's wires into partition pins:
 
 - Inside the partition, one beside every input pin but ``clk``, 70 in each partition. The kit's deck, read strictly, counts the top's wire into a pin against the gates inside the partition, so the diode must sit on the partition's side of the pin. ``clk`` needs none, since its wire ends in a buffer at the pin.
 - In the top, one beside each partition input and beside each gate that a partition output drives, 803 in t07.
 
-The router's antenna repair adds its own diodes where ``check_antennas`` asks for them (62 in the partition of p08, 34 in the top of t07). Sign-off's antenna check passes at both levels (so05). ``make signoff`` also runs the kit's deck with the stricter reading on the top's GDS, where the partitions' nets are joined to the top's wires as they are fabricated. It found no marker (so05), where so03 had marked two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows before the partition had its own diodes.
+The router's antenna repair adds its own diodes where ``check_antennas`` asks for them (62 in the partition of p08, 34 in the top of t07, and 21 more in the ECO of e01). Sign-off's antenna check passes at both levels (so05, so07). ``make signoff`` also runs the kit's deck with the stricter reading on each top's GDS, where the partitions' nets are joined to the top's wires as they are fabricated. It found no marker (so05, so07), where so03 had marked two gates inside ``u_channel0`` and ``u_channel2`` at their pin windows before the partition had its own diodes.
 
-The top's own input pins have no diode. Diodes at its 130 input pins crowded the north strip under the pin window and overflowed global route there, so the flow leaves them out. The top's LEF carries no antenna areas either, so the chip's antenna check cannot see the gate behind a top input pin. The chip's wire into each top input pin is therefore the chip's to protect, for example with a diode beside the pin, as the top does beside each partition input. Every input but the 11 unread ones drives one gate in the top, and the top's wire from the pin to that gate counts with the chip's. Some of these wires are long (``scan_in[0]`` runs about 1.9 mm to its first buffer). An output pin is driven from inside the top, so the chip's wire from it reaches the driver's diffusion, and the gates it ends on are the chip's own.
+The top's own input pins have no diode but ``scan_in[0]``. Diodes at its 130 input pins crowded the north strip under the pin window and overflowed global route there, so the flow leaves them out. The chip's antenna check sees a gate and no diffusion behind 118 top inputs, so the chip's wire into each of them is the chip's to protect, for example with a diode beside the pin, as the top does beside each partition input. Some of these wires are long inside the top (``scan_in[0]`` runs about 1.9 mm to its first buffer), and the LEF gives no metal area inside the level, so the kit's deck read strictly on the top's GDS remains the check of a wire that only a higher metal joins to its diode. An output pin is driven from inside the top, so the chip's wire from it reaches the driver's diffusion, and the gates it ends on are the chip's own.
 
 SRAM tie-offs
 -------------
@@ -273,14 +280,14 @@ Views
 
 A flat run reads the top's netlist, links the partitions by their own netlist, and reads the partition's SPEF once for each instance (``read_spef -path u_channel0`` and so on). Timing the so05 databases with the written SDC views gave the same worst setup and hold slack as the project's SDCs within 4 ps at both corners and in both modes.
 
-``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (50 s for the partition and 37 s for the top on the so03 databases, 3 min 17 s for both levels in all). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. With sign-off's extraction of so05 it took 1 min 58 s on 4 threads for both levels, and it reruns only when the databases, the constraints, the scripts or sign-off's report change. Two builds from the so05 databases gave identical views. When the extraction is run again, the SPEF files differ in their date line only (so03). The views of so05, with their sizes and SHA-256 digests, are listed in the run records (*Hand-off manifest*).
+``make handoff`` takes sign-off's extraction from ``build/signoff`` when sign-off's last run read the same final database. Otherwise it runs sign-off's extraction alone into ``build/handoff/extraction`` (50 s for the partition and 37 s for the top on the so03 databases, 3 min 17 s for both levels in all). It fails when a view is missing or empty, when the SPEF units do not rise from the fast to the slow file, or when the netlist differs from the one sign-off extracted. With sign-off's extraction of so05 it took 1 min 58 s on 4 threads for both levels, and it reruns only when the databases, the constraints, the scripts or sign-off's report change. Two builds from the so05 databases gave identical views. When the extraction is run again, the SPEF files differ in their date line only (so03). The views of so05, with their sizes and SHA-256 digests, are listed in the run records (*Hand-off manifest*). Release 1.1's hand-off takes the ECO top and the partition as released; its views, built from sign-off's extraction of so07 in 1 min 53 s, are listed there too, and ``HANDOFF_RELEASE=1.0`` builds release 1.0's.
 
 ``make pin-plan`` writes *Cygnus-PPM pin plan* again from the final databases and fails when a port has no pin. ``make handoff-manifest HANDOFF_RUN=NAME`` lists every view with its size, SHA-256, run and commit in the run records.
 
 Open items
 ----------
 
-None. Both levels gave SIGNOFF PASS in so05 and every check of the project's own passed, so sign-off's pending list is empty. Sign-off reports what it did not check, and these points concern integration:
+None. Both levels gave SIGNOFF PASS in so05, release 1.1's top in so07, and every check of the project's own passed on both tops, so sign-off's pending list is empty. Sign-off reports what it did not check, and these points concern integration:
 
 - DRC checked no density at either level, and neither GDS carries metal fill, so density is for the chip's own fill and check. The top's LEF obstructs every layer over the die, so a chip flow that fills by the abstract will leave the top empty and must be told otherwise.
 - DRC and LVS take the SRAMs as the kit's black boxes, and the top's DRC and LVS take the partition as a black box that passed its own run.

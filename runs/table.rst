@@ -226,3 +226,43 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean at both levels; strict antenna deck: no marker
      -
      - ``so06_release_clean.rst``
+   * - h01
+     - ppm_channel
+     - hold study of the released partition on sign-off's extraction of so05: what the three delay cells on the worst setup path fix
+     - +0.261
+     - 0
+     - +0.044; without ``hold5406`` -0.125 at slow
+     -
+     -
+     -
+     - ``h01_partition_hold_cells.rst``
+   * - ir01
+     - cygnus_ppm
+     - IR study of the released top: VSS rail beside the upper descriptor SRAM without via stacks; 15 links in metal and vias on a copy
+     -
+     -
+     -
+     -
+     - sign-off DRC clean on the repaired copy
+     - VSS 0.402% before, 0.155% after
+     - ``ir01_top_vss.rst``
+   * - e01
+     - cygnus_ppm (ECO)
+     - release 1.1 ECO on t07's final database: patch, incremental route, repair (nothing to repair), final and GDS
+     - +0.382 at sign-off
+     - 0
+     - +0.035
+     - 0 (only changed nets routed)
+     - 0 router violations
+     - 369 cells added (and 21 diodes), 0 moved
+     - ``e01_holdoff_eco.rst``
+   * - so07
+     - cygnus_ppm (ECO)
+     - sign-off of the ECO configuration on e01 with ``--record``: SIGNOFF PASS, ``frozen`` and the ECO's goals met; every own script passing on the ECO top
+     - +0.382; flat +0.261
+     - 0
+     - +0.035; flat +0.035
+     -
+     - clean; strict antenna deck: no marker
+     - IR VDD 0.116%, VSS 0.155%
+     - ``e01_holdoff_eco.rst``
