@@ -5,7 +5,7 @@ Cygnus-PPM is delivered as one hard block, the top level ``cygnus_ppm``, 2,319.3
 
 Figures marked so05 come from the sign-off run of that name, on the partition of run p08 and the top of run t07. Both levels gave SIGNOFF PASS in so05. The pin positions are read from the same databases.
 
-Release 1.1 adds the trigger holdoff register ``TRIG_HOLDOFF`` as a functional ECO on that top (run e01), which gave SIGNOFF PASS in so07 under the ECO's own configuration. The ECO keeps the ports, pin shapes and order, outline, every released cell's place and the clock tree as released, and the partition is release 1.0's. Figures marked so07 are release 1.1's top; where this note gives only an so05 figure, the ECO did not change it by more than its last digit.
+Release 1.1 adds the trigger holdoff register ``TRIG_HOLDOFF`` as a functional ECO on that top (run e01), which gave SIGNOFF PASS in so07 under the ECO's own configuration. The ECO keeps the ports, pin shapes and order, outline, every released cell's place and the clock tree as released, and the partition is release 1.0's. Figures marked so07 are release 1.1's top; where this note gives only an so05 figure, that figure is release 1.0's and was not written again for release 1.1, although flat timing, sign-off and every own check ran on the ECO top.
 
 Clocks, resets and modes
 ------------------------
