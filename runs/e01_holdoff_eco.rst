@@ -41,6 +41,11 @@ New cells are placed at the mean of the pins they join and legalized into free s
    * - In all (sign-off's ``cells_added`` leaves the diodes out)
      - 390 (369)
 
+Partition views
+---------------
+
+The ECO reads the partition's released database, GDS and timing views. The annotated partition LEF (``make abstract-antenna-ppm_channel``, from the partition's final database) differs from the released abstract by 324 added lines only: 63 ``ANTENNAMODEL`` and ``ANTENNAGATEAREA`` pairs and 198 ``ANTENNADIFFAREA`` lines, and nothing removed (``diff`` of the two files). The patch stage sets the same figures on the partition master in the top's database, since sign-off's antenna check at the top reads that master.
+
 Power grid
 ----------
 
