@@ -54,6 +54,10 @@ step early_ppm_channel \
 step early_cygnus_ppm \
   signoff run signoff/cygnus_ppm.toml -j "$JOBS" -D channel_views="$PARTITION_DIR/abstract" \
     --early "$TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm.early"
+step synth_cygnus_ppm_eco make eco-synth THREADS="$JOBS"
+step early_cygnus_ppm_eco \
+  signoff run signoff/cygnus_ppm_eco.toml -j "$JOBS" -D channel_views="$PARTITION_DIR/abstract" \
+    --early build/cygnus_ppm_eco/synth/1_synth.v --out "$OUT/cygnus_ppm_eco.early"
 step floorplan_ppm_channel \
   env FLOORPLAN_DB="$PARTITION_DIR/5_gpl.odb" openroad -no_init -no_splash -threads "$JOBS" -exit scripts/check_floorplan.tcl
 
