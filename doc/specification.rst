@@ -156,7 +156,7 @@ A radar's trigger line can ring and re-trigger the gate generator just after a g
 - A trigger is accepted only while neither the window nor the holdoff runs, and ignored and counted in ``TRIG_IGNORED`` while either runs. The span in which triggers are ignored is therefore max(D + W, H, 1) slots, with D, W and H taken at the trigger.
 - ``STOP`` clears both counts, and the ``clk`` reset clears them and H.
 
-With H of 0 or 1, or at most D + W, the flag never outlasts the window, so the generator behaves exactly as in release 1.0. The register block decodes word 10 of the top space as ``TRIG_HOLDOFF``, which release 1.0 refused as unmapped, and reads it back with bits 31:24 at 0.
+With H of 0 or 1, or at most D + W, the flag never outlasts the window, so the generator behaves exactly as in release 1.0. The top bench's ``+test=holdoff`` checks the rule against the reference model and against figures worked out by hand from it: H below and above D + W, triggers in slots t + H - 1 and t + H, a width written during a window, H written during an acquisition, and ``STOP`` and a ``clk`` reset inside a holdoff (design review E1 to E8). The released RTL fails it. The register block decodes word 10 of the top space as ``TRIG_HOLDOFF``, which release 1.0 refused as unmapped, and reads it back with bits 31:24 at 0.
 
 Release 1.1 is built as a functional ECO on release 1.0's routed top, with the partitions as released. The RTL, model and bench changes are a patch (``eco/holdoff.patch``) that the build applies to a copy of the released sources. The ECO stage takes the new logic from that RTL, mapped on its own, and places it into free sites beside the gate generator and the register block without moving a released cell. Its 49 registers are scan flops on the top's ``clk`` chains, which stay balanced at 1,774 each. The run record (e01) gives how it was built and what it changed.
 
