@@ -107,4 +107,4 @@ What failed on the way
 - ``frozen`` failed on 62 clock-tree changes, which are the new registers, their clock gate and the buffers that drive them; each is named under ``except`` with its reason.
 - The first sign-off run of the ECO database (before the bench joined the patch) failed the bench, as it must, and passed every layout and timing check.
 
-Not done: the literal case of design review E2 (D 0, W 10, W 2 written at t + 3) runs on the reference model only, since an APB write lands in a ``clk`` slot that the bench cannot pin; the design is tested on a scaled copy of it. The ECO's figures are from the built databases; ``make signoff`` from a clean checkout is run so08.
+Not done: the literal case of design review E2 (D 0, W 10, W 2 written at t + 3) runs on the reference model only, since an APB write lands in a ``clk`` slot that the bench cannot pin; the design is tested on a scaled copy of it. ``make signoff`` from a clean checkout (so08) rebuilt the ECO byte-identical and gave the same figures.

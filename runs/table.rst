@@ -266,3 +266,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean; strict antenna deck: no marker
      - IR VDD 0.116%, VSS 0.155%
      - ``e01_holdoff_eco.rst``
+   * - so08
+     - all three
+     - make signoff from a clean checkout of 13d88a9 (release 1.1): both levels and the ECO rebuilt byte-identical to so05's and so07's databases, SIGNOFF PASS for the partition, the 1.0 top and the ECO top, every own script passing on both tops
+     - +0.261 / +0.394 / +0.382; flat +0.261
+     - 0
+     - +0.044 / +0.035 / +0.035; flat +0.035
+     -
+     - clean at every level; strict antenna deck: no marker on either top
+     - IR VSS 0.402% (1.0 top), 0.155% (ECO top)
+     - ``so08_release_11_clean.rst``

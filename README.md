@@ -12,7 +12,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Both releases are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item. The RTL, model, bench, constraints and flow are frozen as released (see below).
+Both releases are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item. The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +44,9 @@ The partition's five surviving mutants and the argument for each are in the spec
 | Version | 1.1, 2026-12-26 |
 | Change | `TRIG_HOLDOFF` (0x0028, RW, bits 23:0): triggers are ignored for max(D + W, H, 1) slots after an accepted one. Gate timing is as in release 1.0, and H of 0 or 1 gives release 1.0's behaviour but for the register |
 | Design commit | 13d88a9: the patch `eco/holdoff.patch`, the ECO stages in `eco/`, `signoff/cygnus_ppm_eco.toml` and `designs/cygnus_ppm_eco.json`, on release 1.0's locked RTL, model, bench, constraints and flow |
-| Verdicts | `ppm_channel` SIGNOFF PASS (so05, unchanged), `cygnus_ppm` (release 1.0) SIGNOFF PASS (so05), `cygnus_ppm_eco` SIGNOFF PASS with `frozen` and the ECO's goals met (so07); every own script passing on both tops |
+| Verdicts | `ppm_channel` SIGNOFF PASS, `cygnus_ppm` (release 1.0) SIGNOFF PASS, `cygnus_ppm_eco` SIGNOFF PASS with `frozen` and the ECO's goals met, every own script passing on both tops: in so07 (built databases) and in so08, `make signoff` from a clean checkout of 13d88a9 in 154 minutes, which rebuilt byte-identical final netlists and DEF and compared the lock and the recorded figures |
 | Also in this release | antenna areas on every signal pin of both hand-off LEFs, read by the ECO's antenna check at the top; the top's unfed VSS rail repaired (ir01); the partition's hold padding on the pulse-histogram increment written down as a weakness (h01) |
-| Open items | none in `signoff/pending`. Not checked by sign-off: metal density, the inside of the SRAMs in DRC and LVS, IR drop with the supplies ideal at the straps. The partition's CCDF bit-23 carry mutant survives. The literal case of design review E2 runs on the model only (e01). `make signoff` from a clean checkout of the design commit is run so08 (see its record) |
+| Open items | none in `signoff/pending`. Not checked by sign-off: metal density, the inside of the SRAMs in DRC and LVS, IR drop with the supplies ideal at the straps. The partition's CCDF bit-23 carry mutant survives. The literal case of design review E2 runs on the model only (e01). The holdoff gate is now the top's worst setup path, at +0.382 ns (e01). No hand-off view is committed |
 
 ## Release 1.0
 
