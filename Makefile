@@ -22,19 +22,38 @@ cygnus_ppm_SDC ?= constraints/cygnus_ppm_func.sdc
 cygnus_ppm_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm.json"))["files"]))')
 cygnus_ppm_CONSTRAINTS = $(cygnus_ppm_SDC) $(wildcard /opt/signoff/sdc.tcl)
 
+# Release 1.2, the 133 MHz grade: the same modules laid out again beside the
+# released levels, from the grade's sources (GRADE below).
+ppm_channel_133_DIR ?= build/ppm_channel_133
+ppm_channel_133_SDC ?= constraints/ppm_channel_133_func.sdc
+ppm_channel_133_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ppm_channel_133.json"))["files"]))')
+ppm_channel_133_CONSTRAINTS = $(ppm_channel_133_SDC) $(wildcard constraints/ppm_channel_budget.tcl) $(wildcard /opt/signoff/sdc.tcl)
+ppm_channel_133_SCRIPT_cts = flow/scripts_133/cts.tcl
+
+cygnus_ppm_133_DIR ?= build/cygnus_ppm_133
+cygnus_ppm_133_SDC ?= constraints/cygnus_ppm_133_func.sdc
+cygnus_ppm_133_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm_133.json"))["files"]))')
+cygnus_ppm_133_CONSTRAINTS = $(cygnus_ppm_133_SDC) $(wildcard /opt/signoff/sdc.tcl)
+cygnus_ppm_133_SCRIPT_pdn = flow/scripts_133/pdn.tcl
+cygnus_ppm_133_SCRIPT_cts = flow/scripts_133/cts.tcl
+
 # The top is floorplanned from the routed partition's abstract. CI can write
 # it from the placed partition instead (ABSTRACT_STAGE=6_place), which is
 # quicker and good enough for the early checks.
-ABSTRACT_DIR   = $(ppm_channel_DIR)/abstract
-ABSTRACT       = $(ABSTRACT_DIR)/ppm_channel.lef $(ABSTRACT_DIR)/ppm_channel_slow.lib \
-                 $(ABSTRACT_DIR)/ppm_channel_typ.lib $(ABSTRACT_DIR)/ppm_channel_fast.lib
+# $(1) partition build name
+abstract_dir   = $($(1)_DIR)/abstract
+abstract_files = $(addprefix $(call abstract_dir,$(1))/,ppm_channel.lef ppm_channel_slow.lib ppm_channel_typ.lib ppm_channel_fast.lib)
+ABSTRACT_DIR   = $(call abstract_dir,ppm_channel)
+ABSTRACT       = $(call abstract_files,ppm_channel)
 ABSTRACT_STAGE ?= final
 
 # The top's flow times the partition against its budgets: the slow view
 # carries the setup side of each pin's budget, the fast view the hold side.
-BUDGET_VIEWS   = $(ABSTRACT_DIR)/ppm_channel_slow_budget.lib $(ABSTRACT_DIR)/ppm_channel_fast_budget.lib
-BUDGET_PERIOD := $(shell sed -n 's/^create_clock .*-period \([0-9.]*\) .*/\1/p' constraints/ppm_channel_func.sdc)
-BUDGET_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' constraints/cygnus_ppm_func.sdc)
+# $(1) partition build name
+budget_views   = $(addprefix $(call abstract_dir,$(1))/,ppm_channel_slow_budget.lib ppm_channel_fast_budget.lib)
+BUDGET_VIEWS   = $(call budget_views,ppm_channel)
+sdc_period      = $(shell sed -n 's/^create_clock .*-period \([0-9.]*\) .*/\1/p' $(1))
+sdc_uncertainty = $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' $(1))
 
 # KIT VIEWS FOR THE STREAM
 KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -59,22 +78,27 @@ FORCE:
 .PHONY: FORCE
 
 # STAGES
-# $(1) level
+# $(1) level as built and signed off, $(2) its module, $(3) the partition
+# build whose abstract a top reads. A level's stage scripts are the flow's
+# own unless it names another ($(1)_SCRIPT_STAGE).
 define LEVEL_RULES
+$(1)_ABSTRACT_DIR = $$(call abstract_dir,$$(or $(3),$(1)))
+$$(foreach stage,floorplan pins macros pdn gpl scan place report cts grt route eco final,\
+  $$(eval $(1)_SCRIPT_$$(stage) ?= $$(SCRIPTS)/$$(stage).tcl))
 $(1)_SETTINGS ?= flow/$(1)/settings.tcl
-$(1)_ORFS     := $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(1)/base
-$(1)_ENV       = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
-                 ABSTRACT_DIR=$(ABSTRACT_DIR)
+$(1)_ORFS     := $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(2)/base
+$(1)_ENV       = LEVEL=$(2) BUILD_DIR=$$($(1)_DIR) SETTINGS=$$($(1)_SETTINGS) SDC_FILE=$$($(1)_SDC) \
+                 ABSTRACT_DIR=$$($(1)_ABSTRACT_DIR)
 # A top stage that times paths reads the partition's Liberty, so its stamp
 # covers the abstract.
-$(1)_TIMING_VIEWS = $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT) $$(BUDGET_VIEWS))
+$(1)_TIMING_VIEWS = $$(if $(3),$$(call abstract_files,$(3)) $$(call budget_views,$(3)))
 $(1)_MACROS   := $$(shell sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_BLOCKS   := $$(shell sed -n 's/^set block_masters {\(.*\)}.*/\1/p' $$($(1)_SETTINGS))
 $(1)_LEFS      = $$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                  $$(foreach m,$$($(1)_MACROS),$$(KIT)/sg13g2_sram/lef/$$(m).lef) \
-                 $$(foreach b,$$($(1)_BLOCKS),$$(ABSTRACT_DIR)/$$(b).lef)
+                 $$(foreach b,$$($(1)_BLOCKS),$$($(1)_ABSTRACT_DIR)/$$(b).lef)
 # A partition's own GDS comes first, so that it supplies the cells inside it.
-$(1)_GDS_IN    = $$(foreach b,$$($(1)_BLOCKS),$$($$(b)_DIR)/final.gds) \
+$(1)_GDS_IN    = $$(foreach b,$$($(1)_BLOCKS),$$($(3)_DIR)/final.gds) \
                  $$(foreach m,$$($(1)_MACROS),$$(KIT)/sg13g2_sram/gds/$$(m).gds) \
                  $$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
@@ -92,62 +116,62 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth.sha
 	cp $$($(1)_ORFS)/1_2_yosys.v $$@
 
 # The top's count links the partition's abstract.
-$$($(1)_DIR)/reports/synth_cells.rpt: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT))
+$$($(1)_DIR)/reports/synth_cells.rpt: $$($(1)_DIR)/1_synth.v $$(if $(3),$$(call abstract_files,$(3)))
 	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/synth_report.tcl 2>&1 | tee $$($(1)_DIR)/logs/1_synth_report.log
 
-$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_DIR)/1_synth.v $$(if $$(filter cygnus_ppm,$(1)),$$(ABSTRACT) $$(BUDGET_VIEWS)) FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/floorplan.tcl $$(SCRIPTS)/pins.tcl,$$($(1)_SETTINGS),VIEWS FLOORPLAN PINS)
+$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_DIR)/1_synth.v $$($(1)_TIMING_VIEWS) FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_floorplan) $$($(1)_SCRIPT_pins),$$($(1)_SETTINGS),VIEWS FLOORPLAN PINS)
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/floorplan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_floorplan.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_floorplan) 2>&1 | tee $$($(1)_DIR)/logs/2_floorplan.log
 
 $$($(1)_DIR)/stamps/macros.sha: $$($(1)_DIR)/2_floorplan.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/macros.tcl,$$($(1)_SETTINGS),VIEWS MACROS)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_macros),$$($(1)_SETTINGS),VIEWS MACROS)
 
 $$($(1)_DIR)/3_macros.odb: $$($(1)_DIR)/stamps/macros.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/macros.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_macros.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_macros) 2>&1 | tee $$($(1)_DIR)/logs/3_macros.log
 
 $$($(1)_DIR)/stamps/pdn.sha: $$($(1)_DIR)/3_macros.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/pdn.tcl,$$($(1)_SETTINGS),VIEWS POWER)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_pdn),$$($(1)_SETTINGS),VIEWS POWER)
 
 $$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/stamps/pdn.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_pdn.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_pdn) 2>&1 | tee $$($(1)_DIR)/logs/4_pdn.log
 
 $$($(1)_DIR)/stamps/gpl.sha: $$($(1)_DIR)/4_pdn.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/gpl.tcl $$(SCRIPTS)/scan.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL PLACEMENT SCAN)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_gpl) $$($(1)_SCRIPT_scan),$$($(1)_SETTINGS),VIEWS GLOBAL PLACEMENT SCAN)
 
 $$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/stamps/gpl.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/gpl.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_gpl.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_gpl) 2>&1 | tee $$($(1)_DIR)/logs/5_gpl.log
 
 $$($(1)_DIR)/stamps/place.sha: $$($(1)_DIR)/5_gpl.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/place.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_place),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
 
 $$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/stamps/place.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_place.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_place) 2>&1 | tee $$($(1)_DIR)/logs/6_place.log
 
 $$($(1)_DIR)/stamps/report.sha: $$($(1)_DIR)/6_place.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/report.tcl,$$($(1)_SETTINGS),VIEWS REPORT)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_report),$$($(1)_SETTINGS),VIEWS REPORT)
 
 $$($(1)_DIR)/reports/6_place.rpt: $$($(1)_DIR)/stamps/report.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/report.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_report.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_report) 2>&1 | tee $$($(1)_DIR)/logs/6_report.log
 
 $$($(1)_DIR)/stamps/cts.sha: $$($(1)_DIR)/6_place.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/cts.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_cts),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/7_cts.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_cts) 2>&1 | tee $$($(1)_DIR)/logs/7_cts.log
 
 $$($(1)_DIR)/stamps/grt.sha: $$($(1)_DIR)/7_cts.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/grt.tcl,$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE GLOBAL ROUTE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_grt),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR CLOCK TREE GLOBAL ROUTE)
 
 $$($(1)_DIR)/8_grt.odb: $$($(1)_DIR)/stamps/grt.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/grt.tcl 2>&1 | tee $$($(1)_DIR)/logs/8_grt.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_grt) 2>&1 | tee $$($(1)_DIR)/logs/8_grt.log
 
 $$($(1)_DIR)/stamps/route.sha: $$($(1)_DIR)/8_grt.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/route.tcl,$$($(1)_SETTINGS),VIEWS GLOBAL ROUTE DETAILED ROUTE)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_route),$$($(1)_SETTINGS),VIEWS GLOBAL ROUTE DETAILED ROUTE)
 
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/stamps/route.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/route.tcl 2>&1 | tee $$($(1)_DIR)/logs/9_route.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_route) 2>&1 | tee $$($(1)_DIR)/logs/9_route.log
 
 # ECO
 # Sign-off extracts the routed database, and the ECO stage repairs what its
@@ -157,23 +181,23 @@ $$($(1)_DIR)/stamps/eco_parasitics.sha: $$($(1)_DIR)/9_route.odb FORCE
 
 $$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef: $$($(1)_DIR)/stamps/eco_parasitics.sha
 	signoff run signoff/$(1).toml -j $$(THREADS) --only parasitics -D build=$$($(1)_DIR) -D layout=9_route \
-	  $$(if $$(filter cygnus_ppm,$(1)),-D channel_build=$$(ppm_channel_DIR) -D channel_views=$$(ABSTRACT_DIR)) \
+	  $$(if $(3),-D channel_build=$$($(3)_DIR) -D channel_views=$$($(1)_ABSTRACT_DIR)) \
 	  --out $$($(1)_DIR)/eco \
 	  2>&1 | tee $$($(1)_DIR)/logs/10_eco_parasitics.log
 	grep -q '^PASS  parasitics' $$($(1)_DIR)/logs/10_eco_parasitics.log
 
 $$($(1)_DIR)/stamps/eco.sha: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/eco/parasitics/fast_1p32V_m40C.spef $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/eco.tcl,$$($(1)_SETTINGS),VIEWS DETAILED ROUTE ECO)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/eco/parasitics/fast_1p32V_m40C.spef $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_eco),$$($(1)_SETTINGS),VIEWS DETAILED ROUTE ECO)
 
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco.sha
-	$$($(1)_ENV) ECO_PARASITICS=$$($(1)_DIR)/eco/parasitics $$(OPENROAD) $$(SCRIPTS)/eco.tcl 2>&1 | tee $$($(1)_DIR)/logs/10_eco.log
+	$$($(1)_ENV) ECO_PARASITICS=$$($(1)_DIR)/eco/parasitics $$(OPENROAD) $$($(1)_SCRIPT_eco) 2>&1 | tee $$($(1)_DIR)/logs/10_eco.log
 
 $$($(1)_DIR)/stamps/final.sha: $$($(1)_DIR)/10_eco.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/final.tcl,$$($(1)_SETTINGS),VIEWS FILL REPORT)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_final),$$($(1)_SETTINGS),VIEWS FILL REPORT)
 
 # Fill, the final database, netlist, DEF and parasitics, and the pictures.
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/stamps/final.sha
-	$$($(1)_ENV) $$(OPENROAD) $$(SCRIPTS)/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/10_final.log
+	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_final) 2>&1 | tee $$($(1)_DIR)/logs/10_final.log
 
 $$($(1)_DIR)/stamps/gds.sha: $$($(1)_DIR)/final.odb $$($(1)_GDS_IN) FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/final.def $$($(1)_LEFS) $$(SCRIPTS)/stream.py,$$($(1)_SETTINGS),VIEWS)
@@ -210,31 +234,42 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 
-$(eval $(call LEVEL_RULES,ppm_channel))
-$(eval $(call LEVEL_RULES,cygnus_ppm))
+$(eval $(call LEVEL_RULES,ppm_channel,ppm_channel,))
+$(eval $(call LEVEL_RULES,cygnus_ppm,cygnus_ppm,ppm_channel))
+$(eval $(call LEVEL_RULES,ppm_channel_133,ppm_channel,))
+$(eval $(call LEVEL_RULES,cygnus_ppm_133,cygnus_ppm,ppm_channel_133))
 
 # PARTITION ABSTRACT
 # One session for each corner, so that no view takes another corner's delays.
-$(ppm_channel_DIR)/stamps/abstract.sha: $(ppm_channel_DIR)/$(ABSTRACT_STAGE).odb FORCE
-	$(call write_stamp,$@,$(filter-out FORCE,$^) $(ppm_channel_CONSTRAINTS) $(SCRIPTS)/setup.tcl $(SCRIPTS)/abstract.tcl,$(ppm_channel_SETTINGS),VIEWS ABSTRACT)
+# $(1) partition build name, $(2) the top whose setup uncertainty the budget
+# views give back
+define ABSTRACT_RULES
+$$($(1)_DIR)/stamps/abstract.sha: $$($(1)_DIR)/$$(ABSTRACT_STAGE).odb FORCE
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$(SCRIPTS)/setup.tcl $$(SCRIPTS)/abstract.tcl,$$($(1)_SETTINGS),VIEWS ABSTRACT)
 
-$(ABSTRACT) &: $(ppm_channel_DIR)/stamps/abstract.sha
-	mkdir -p $(ABSTRACT_DIR)
+$$(call abstract_files,$(1)) &: $$($(1)_DIR)/stamps/abstract.sha
+	mkdir -p $$(call abstract_dir,$(1))
 	for corner in slow typ fast; do \
-	  $(ppm_channel_ENV) CORNER=$$corner STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 \
-	    | tee $(ppm_channel_DIR)/logs/12_abstract_$$corner.log; \
+	  $$($(1)_ENV) CORNER=$$$$corner STAGE=$$(ABSTRACT_STAGE) $$(OPENROAD) $$(SCRIPTS)/abstract.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/12_abstract_$$$$corner.log; \
 	done
 
-$(ABSTRACT_DIR)/ppm_channel_slow_budget.lib: $(ABSTRACT_DIR)/ppm_channel_slow.lib constraints/ppm_channel_budget.tcl constraints/cygnus_ppm_func.sdc \
-    $(SCRIPTS)/budget_view.tcl
-	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) $(BUDGET_UNCERTAINTY) max $@
+$$(call abstract_dir,$(1))/ppm_channel_slow_budget.lib: $$(call abstract_dir,$(1))/ppm_channel_slow.lib constraints/ppm_channel_budget.tcl \
+    $$($(2)_SDC) $$(SCRIPTS)/budget_view.tcl
+	tclsh $$(SCRIPTS)/budget_view.tcl $$< constraints/ppm_channel_budget.tcl $$(call sdc_period,$$($(1)_SDC)) \
+	  $$(call sdc_uncertainty,$$($(2)_SDC)) max $$@
 
-$(ABSTRACT_DIR)/ppm_channel_fast_budget.lib: $(ABSTRACT_DIR)/ppm_channel_fast.lib constraints/ppm_channel_budget.tcl constraints/cygnus_ppm_func.sdc \
-    $(SCRIPTS)/budget_view.tcl
-	tclsh $(SCRIPTS)/budget_view.tcl $< constraints/ppm_channel_budget.tcl $(BUDGET_PERIOD) $(BUDGET_UNCERTAINTY) min $@
+$$(call abstract_dir,$(1))/ppm_channel_fast_budget.lib: $$(call abstract_dir,$(1))/ppm_channel_fast.lib constraints/ppm_channel_budget.tcl \
+    $$($(2)_SDC) $$(SCRIPTS)/budget_view.tcl
+	tclsh $$(SCRIPTS)/budget_view.tcl $$< constraints/ppm_channel_budget.tcl $$(call sdc_period,$$($(1)_SDC)) \
+	  $$(call sdc_uncertainty,$$($(2)_SDC)) min $$@
 
-.PHONY: abstract-ppm_channel
-abstract-ppm_channel: $(ABSTRACT) $(BUDGET_VIEWS)
+.PHONY: abstract-$(1)
+abstract-$(1): $$(call abstract_files,$(1)) $$(call budget_views,$(1))
+endef
+
+$(eval $(call ABSTRACT_RULES,ppm_channel,cygnus_ppm))
+$(eval $(call ABSTRACT_RULES,ppm_channel_133,cygnus_ppm_133))
 
 # PARTITION ANTENNA VIEW
 # The partition's abstract with the antenna areas of each signal pin, from the
@@ -342,6 +377,33 @@ eco-patch: $(ECO_DIR)/9_eco_patch.odb
 	@cat $(ECO_DIR)/reports/9_eco_patch.rpt
 eco: eco-synth $(ECO_DIR)/final.gds
 	@grep -B1 -A20 '^SUMMARY' $(ECO_DIR)/reports/final.rpt | head -20
+
+# RELEASE 1.2 SOURCES
+# The 133 MHz grade is release 1.1's function: the released sources with the
+# holdoff patch, then the grade's own patch, in a copy under build/. Its
+# levels are built by the rules above under their own names.
+GRADE_DIR   = build/grade133
+GRADE_SRC   = $(GRADE_DIR)/src
+GRADE_PATCH = grade133/rtl.patch
+
+$(GRADE_DIR)/stamps/src.sha: FORCE
+	$(call write_stamp,$@,$(ECO_PATCH) $(GRADE_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv)),/dev/null,)
+
+$(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/src.sha
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model $(GRADE_SRC)/
+	patch -p1 -s -d $(GRADE_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(GRADE_SRC) < $(GRADE_PATCH)
+	touch $@
+
+$(ppm_channel_133_DIR)/stamps/synth.sha $(cygnus_ppm_133_DIR)/stamps/synth.sha: $(GRADE_SRC)/applied
+
+# The grade's diff against release 1.1's sources, for review
+.PHONY: grade-src grade-diff
+grade-src: $(GRADE_SRC)/applied
+grade-diff: $(ECO_SRC)/applied $(GRADE_SRC)/applied
+	diff -ru $(ECO_SRC)/rtl $(GRADE_SRC)/rtl || true
 
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
