@@ -405,13 +405,60 @@ grade-src: $(GRADE_SRC)/applied
 grade-diff: $(ECO_SRC)/applied $(GRADE_SRC)/applied
 	diff -ru $(ECO_SRC)/rtl $(GRADE_SRC)/rtl || true
 
+# Release 1.1's patched RTL, synthesized as release 1.1 synthesizes its top,
+# in the grade's own folders: the top keeps every register name, so the
+# grade top's equiv proves its netlist against this one.
+GRADE_REF_SRC   = $(GRADE_DIR)/src_11
+GRADE_REF_SYNTH = $(cygnus_ppm_133_DIR)/synth_11
+GRADE_REF_RTL   = $(subst $(ECO_SRC)/,$(GRADE_REF_SRC)/,$(ECO_RTL))
+
+$(GRADE_DIR)/stamps/src_11.sha: FORCE
+	$(call write_stamp,$@,$(ECO_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv)),/dev/null,)
+
+$(GRADE_REF_SRC)/applied: $(GRADE_DIR)/stamps/src_11.sha
+	rm -rf $(GRADE_REF_SRC)
+	mkdir -p $(GRADE_REF_SRC)
+	cp -r rtl tb model $(GRADE_REF_SRC)/
+	patch -p1 -s -d $(GRADE_REF_SRC) < $(ECO_PATCH)
+	touch $@
+
+.PHONY: grade-reference-synth
+grade-reference-synth: $(GRADE_REF_SRC)/applied
+	$(MAKE) --no-print-directory cygnus_ppm_DIR=$(GRADE_REF_SYNTH) cygnus_ppm_RTL="$(GRADE_REF_RTL)" $(GRADE_REF_SYNTH)/1_synth.v
+
+# PARTITION ANTENNA VIEW OF THE GRADE
+ANTENNA_LEF_133 = $(ppm_channel_133_DIR)/abstract_antenna/ppm_channel.lef
+
+$(ANTENNA_LEF_133): $(ppm_channel_133_DIR)/final.odb $(call abstract_dir,ppm_channel_133)/ppm_channel.lef $(ppm_channel_133_LEFS) scripts/antenna_lef.tcl
+	mkdir -p $(dir $@)
+	ANTENNA_DB=$< ANTENNA_LEF=$(call abstract_dir,ppm_channel_133)/ppm_channel.lef ANTENNA_OUT=$@ ANTENNA_CELL_LEFS="$(ppm_channel_133_LEFS)" \
+	  $(OPENROAD) scripts/antenna_lef.tcl 2>&1 | tee $(ppm_channel_133_DIR)/logs/12_abstract_antenna.log
+
+.PHONY: abstract-antenna-ppm_channel_133
+abstract-antenna-ppm_channel_133: $(ANTENNA_LEF_133)
+
+# RELEASE 1.1 OUTLINE
+# The grade top's [frozen] start: release 1.1's die, rows and pins, written
+# from its final database and committed. make grade-outline writes it again.
+GRADE_OUTLINE = grade133/cygnus_ppm_11_outline.def
+.PHONY: grade-outline
+grade-outline: $(ECO_DIR)/final.odb scripts/outline_def.tcl
+	OUTLINE_DB=$< OUTLINE_DEF=$(GRADE_OUTLINE) $(OPENROAD) scripts/outline_def.tcl
+
+# GRADE BUILD
+.PHONY: grade
+grade: grade-reference-synth place-ppm_channel_133 gds-ppm_channel_133 abstract-ppm_channel_133 \
+  abstract-antenna-ppm_channel_133 place-cygnus_ppm_133 gds-cygnus_ppm_133
+
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
 # database: unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies.
-.PHONY: ci-place
+.PHONY: ci-place ci-place-133
 ci-place: $(ppm_channel_DIR)/5_gpl.odb
 	$(ppm_channel_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/ci_gates.log
+ci-place-133: $(ppm_channel_133_DIR)/5_gpl.odb
+	$(ppm_channel_133_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133_DIR)/logs/ci_gates.log
 
 .PHONY: all
 all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds-cygnus_ppm
@@ -425,11 +472,26 @@ all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds
 # nets are joined to the top's wires there, as they are fabricated.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
 # FLAT_EXCERPTS=DIR writes the flat timing excerpts there.
+# RELEASE=1.1 takes release 1.0's levels and the ECO top alone, RELEASE=1.2
+# the grade alone; by default both chains run side by side.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 FLAT_EXCERPTS ?=
-.PHONY: signoff
-signoff: all eco
+RELEASE ?= all
+.PHONY: signoff signoff-1.1 signoff-1.2
+ifeq ($(RELEASE),all)
+signoff:
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-1.1 signoff-1.2
+else ifeq ($(RELEASE),1.1)
+signoff: signoff-1.1
+else ifeq ($(RELEASE),1.2)
+signoff: signoff-1.2
+else
+signoff:
+	@echo "RELEASE must be 1.1, 1.2 or all, not $(RELEASE)"; exit 1
+endif
+
+signoff-1.1: all eco
 	@failed=0; \
 	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
 	run signoff run signoff/ppm_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel; \
@@ -455,7 +517,31 @@ signoff: all eco
 	run env FLOORPLAN_DB=$(ECO_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run scripts/check_tm2_spacing.py $(ECO_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_eco scripts/antenna_strict.sh $(ECO_DIR)/final.gds cygnus_ppm; \
-	echo "signoff: $$failed step(s) failed"; \
+	echo "signoff 1.1: $$failed step(s) failed"; \
+	test $$failed -eq 0
+
+# Release 1.2: the grade's two levels, then the project's own checks on the
+# grade top, each with the grade's settings, SDC and folders.
+signoff-1.2: grade
+	@failed=0; \
+	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	run signoff run signoff/ppm_channel_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel_133; \
+	run signoff run signoff/cygnus_ppm_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm_133; \
+	run env XPROP_DESIGN=designs/cygnus_ppm_133.json XPROP_BENCH=$(GRADE_SRC)/tb/cygnus_ppm_xprop_tb.v \
+	  XPROP_DIR=build/xprop_133 scripts/run_xprop.sh; \
+	run env SCAN_DIR=build/checks/scan_133 scripts/scan_shift.sh $(ppm_channel_133_DIR)/final.odb $(cygnus_ppm_133_DIR)/final.odb; \
+	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) --partition ppm_channel_133 --top cygnus_ppm_133 \
+	  --func-sdc $(cygnus_ppm_133_SDC) --out build/checks/flat_133 \
+	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_133); \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel_133/report.json \
+	  --top $(SIGNOFF_OUT)/cygnus_ppm_133/report.json --top-name cygnus_ppm_133; \
+	run env FLOORPLAN_DB=$(ppm_channel_133_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133_SETTINGS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run env FLOORPLAN_DB=$(cygnus_ppm_133_DIR)/final.odb FLOORPLAN_SETTINGS=$(cygnus_ppm_133_SETTINGS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run scripts/check_tm2_spacing.py $(cygnus_ppm_133_DIR)/final.gds; \
+	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_133 scripts/antenna_strict.sh $(cygnus_ppm_133_DIR)/final.gds cygnus_ppm; \
+	echo "signoff 1.2: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
 # HANDOFF
@@ -498,8 +584,43 @@ endef
 $(eval $(call HANDOFF_RULES,ppm_channel))
 $(eval $(call HANDOFF_RULES,cygnus_ppm))
 
-.PHONY: handoff
-handoff: $(call handoff_views,ppm_channel) $(call handoff_views,cygnus_ppm)
+.PHONY: handoff handoff-1.1
+handoff: handoff-1.1 handoff-1.2
+handoff-1.1: $(call handoff_views,ppm_channel) $(call handoff_views,cygnus_ppm)
+	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@stat -c '%12s  %n' $^
+
+# Release 1.2 hands off the grade's two levels, under the modules' names, in
+# a folder of its own.
+HANDOFF_133_DIR = build/handoff_1.2
+handoff_133_views = $(addprefix $(HANDOFF_133_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF_133_PARTITION = $(foreach corner,slow typ fast,$(HANDOFF_133_DIR)/ppm_channel/ppm_channel_$(corner).lib) \
+  $(HANDOFF_133_DIR)/ppm_channel/ppm_channel.lef
+
+# $(1) module, $(2) the grade's level
+define HANDOFF_133_RULES
+$(1)_HANDOFF_133_INPUTS = $$($(2)_DIR)/final.odb $$($(2)_DIR)/final.gds $$($(2)_CONSTRAINTS) \
+  constraints/$(1)_shift.sdc $$(wildcard $$(SIGNOFF_OUT)/$(2)/report.json) \
+  signoff/$(2).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
+
+$$(HANDOFF_133_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_133_PARTITION)) FORCE
+	@for file in $$($(1)_HANDOFF_133_INPUTS); do \
+	  test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_HANDOFF_133_INPUTS),$$($(2)_SETTINGS),VIEWS PLACEMENT REPAIR)
+
+$$(call handoff_133_views,$(1)) &: $$(HANDOFF_133_DIR)/stamps/$(1).sha
+	THREADS=$$(THREADS) LEVEL_DIR=$$($(2)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_133_DIR) \
+	  SIGNOFF_NAME=$(2) HANDOFF_LEVEL_SETTINGS=$$($(2)_SETTINGS) HANDOFF_FUNC_SDC=$$($(2)_SDC) \
+	  HANDOFF_SOURCES="flow/scripts_133 grade133 designs/$(2).json" \
+	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_133_DIR)/logs/$(1).log
+endef
+
+$(eval $(call HANDOFF_133_RULES,ppm_channel,ppm_channel_133))
+$(eval $(call HANDOFF_133_RULES,cygnus_ppm,cygnus_ppm_133))
+
+.PHONY: handoff-1.2
+handoff-1.2: $(call handoff_133_views,ppm_channel) $(call handoff_133_views,cygnus_ppm)
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@stat -c '%12s  %n' $^
 
@@ -510,6 +631,7 @@ HANDOFF_RUN ?=
 handoff-manifest: handoff
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff-manifest: name the run, HANDOFF_RUN=NAME"; exit 1; }
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest.rst $(HANDOFF_DIR)
+	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.2.rst $(HANDOFF_133_DIR)
 
 pin-plan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/pin_plan.tcl

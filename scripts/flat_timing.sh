@@ -1,11 +1,13 @@
 #!/bin/bash
-# Usage: scripts/flat_timing.sh [--signoff DIR] [--top NAME] [--out DIR] [--excerpts DIR]
+# Usage: scripts/flat_timing.sh [--signoff DIR] [--partition NAME] [--top NAME] [--func-sdc FILE] [--out DIR] [--excerpts DIR]
 #        scripts/flat_timing.sh --estimate PARTITION_DB TOP_DB [--out DIR] [--excerpts DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 signoff_dir=build/signoff
+partition_name=ppm_channel
 top_name=cygnus_ppm
+func_sdc=constraints/cygnus_ppm_func.sdc
 out=build/checks/flat
 excerpts=""
 estimate=0
@@ -18,7 +20,9 @@ stop() {
 while [ $# -gt 0 ]; do
   case $1 in
     --signoff) signoff_dir=${2:?}; shift 2 ;;
+    --partition) partition_name=${2:?}; shift 2 ;;
     --top) top_name=${2:?}; shift 2 ;;
+    --func-sdc) func_sdc=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --excerpts) excerpts=${2:?}; shift 2 ;;
     --estimate) estimate=1; partition_db=${2:-}; top_db=${3:-}; shift 3 || stop "--estimate takes two databases" ;;
@@ -40,8 +44,9 @@ declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 # from them at each corner. A missing view fails the check. Wires estimated
 # from placement are used only when asked for with --estimate. --top names
 # the top's sign-off run, so that an ECO of the top is timed over the same
-# partition run. Its design is still the module cygnus_ppm.
-declare -A run_name=([ppm_channel]=ppm_channel [cygnus_ppm]=$top_name)
+# partition run, and --partition with --top name a speed grade's runs. The
+# modules are still ppm_channel and cygnus_ppm.
+declare -A run_name=([ppm_channel]=$partition_name [cygnus_ppm]=$top_name)
 if [ $estimate -eq 0 ]; then
   for level in ppm_channel cygnus_ppm; do
     run_dir=$signoff_dir/${run_name[$level]}
@@ -52,7 +57,7 @@ if [ $estimate -eq 0 ]; then
       grep -m1 -q "^\*DESIGN \"$level\"" "$spef" || stop "$spef is not an extraction of $level"
     done
   done
-  partition_netlist=$signoff_dir/ppm_channel/layout/final.v
+  partition_netlist=$signoff_dir/$partition_name/layout/final.v
   top_netlist=$signoff_dir/$top_name/layout/final.v
   tree=1
   parasitics="extracted by sign-off in $signoff_dir"
@@ -91,7 +96,7 @@ verdict=0
 for mode in func shift; do
   for corner in slow fast; do
     if [ $estimate -eq 0 ]; then
-      partition_spef=$signoff_dir/ppm_channel/parasitics/${corner_name[$corner]}.spef
+      partition_spef=$signoff_dir/$partition_name/parasitics/${corner_name[$corner]}.spef
       top_spef=$signoff_dir/$top_name/parasitics/${corner_name[$corner]}.spef
     else
       partition_spef=$out/views/ppm_channel.spef
@@ -100,10 +105,13 @@ for mode in func shift; do
     checks="setup hold"
     [ $corner = fast ] && checks=hold
     log=$out/${mode}_$corner.log
+    sdc=constraints/cygnus_ppm_$mode.sdc
+    [ $mode = func ] && sdc=$func_sdc
+    [ -s "$sdc" ] || stop "no SDC $sdc"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECKS=$checks FLAT_PARASITICS="$parasitics" FLAT_TREE=$tree \
     FLAT_PARTITION_NETLIST=$partition_netlist FLAT_TOP_NETLIST=$top_netlist \
     FLAT_PARTITION_SPEF=$partition_spef FLAT_TOP_SPEF=$top_spef \
-    FLAT_SDC=constraints/cygnus_ppm_$mode.sdc FLAT_REPORT=$out/${mode}_$corner.rpt \
+    FLAT_SDC=$sdc FLAT_REPORT=$out/${mode}_$corner.rpt \
     FLAT_BUDGET=$out/${mode}_$corner.budget FLAT_EXCERPTS=$excerpts \
       timeout 1800 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?

@@ -8,6 +8,11 @@ handoff_dir=${HANDOFF_DIR:-build/handoff}
 signoff_out=${SIGNOFF_OUT:-build/signoff}
 signoff_name=${SIGNOFF_NAME:-$level}
 threads=${THREADS:-4}
+# A speed grade names its own settings, func SDC and sources.
+settings=${HANDOFF_LEVEL_SETTINGS:-flow/$level/settings.tcl}
+func_sdc=${HANDOFF_FUNC_SDC:-constraints/${level}_func.sdc}
+[ -s "$settings" ] || { echo "HANDOFF FAIL $level: no settings $settings"; exit 1; }
+[ -s "$func_sdc" ] || { echo "HANDOFF FAIL $level: no SDC $func_sdc"; exit 1; }
 out=$handoff_dir/$level
 work=$handoff_dir/work/$level
 
@@ -77,7 +82,7 @@ mkdir -p "$out" "$work"
 session() {
   local name=$1
   shift
-  env "$@" HANDOFF_LEVEL=$level HANDOFF_SETTINGS=flow/$level/settings.tcl HANDOFF_BLOCKS=$handoff_dir \
+  env "$@" HANDOFF_LEVEL=$level HANDOFF_SETTINGS=$settings HANDOFF_BLOCKS=$handoff_dir \
     HANDOFF_DB=$database HANDOFF_OUT=$out HANDOFF_WORK=$work HANDOFF_EXTRACTION=$extraction \
     openroad -no_init -no_splash -threads "$threads" -exit scripts/handoff.tcl > "$work/$name.log" 2>&1 \
     || { tail -20 "$work/$name.log"; stop "session $name failed (see $work/$name.log)"; }
@@ -95,10 +100,10 @@ session physical HANDOFF_VIEW=physical
 # inside, from the cells' own LEFs. A partition's values come from its own
 # hand-off view, so the partition is handed off first.
 cell_lefs=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-for master in $(sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' flow/$level/settings.tcl); do
+for master in $(sed -n 's/^set macro_masters {\(.*\)}.*/\1/p' $settings); do
   cell_lefs="$cell_lefs $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$master.lef"
 done
-for block in $(sed -n 's/^set block_masters {\(.*\)}.*/\1/p' flow/$level/settings.tcl); do
+for block in $(sed -n 's/^set block_masters {\(.*\)}.*/\1/p' $settings); do
   cell_lefs="$cell_lefs $handoff_dir/$block/$block.lef"
 done
 ANTENNA_DB=$database ANTENNA_LEF=$work/$level.bare.lef ANTENNA_OUT=$out/$level.lef ANTENNA_CELL_LEFS="$cell_lefs" \
@@ -106,11 +111,10 @@ ANTENNA_DB=$database ANTENNA_LEF=$work/$level.bare.lef ANTENNA_OUT=$out/$level.l
   || { tail -5 "$work/antenna.log"; stop "antenna values failed (see $work/antenna.log)"; }
 grep '^ANTENNA ' "$work/antenna.log"
 for corner in slow typ fast; do
-  session liberty_$corner HANDOFF_VIEW=liberty HANDOFF_CORNER=$corner HANDOFF_SDC=constraints/${level}_func.sdc
+  session liberty_$corner HANDOFF_VIEW=liberty HANDOFF_CORNER=$corner HANDOFF_SDC=$func_sdc
 done
-for mode in func shift; do
-  session sdc_$mode HANDOFF_VIEW=sdc HANDOFF_MODE=$mode HANDOFF_SDC=constraints/${level}_$mode.sdc
-done
+session sdc_func HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_SDC=$func_sdc
+session sdc_shift HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/${level}_shift.sdc
 
 # COPIES
 cp "$gds" "$out/$level.gds"
@@ -155,6 +159,7 @@ done
 # since other files of the tree change while a build runs.
 sources="constraints flow/$level flow/scripts signoff/$signoff_name.toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl Makefile"
 [ "$signoff_name" = "$level" ] || sources="$sources eco designs/$signoff_name.json"
+sources="$sources $(dirname "$settings") ${HANDOFF_SOURCES:-}"
 {
   echo "commit $(git rev-parse HEAD)$(git diff --quiet HEAD -- $sources || echo ' modified')"
   echo "database $database $digest"
