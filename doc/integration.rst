@@ -293,3 +293,58 @@ None. Both levels gave SIGNOFF PASS in so05, release 1.1's top in so07, and ever
 - DRC and LVS take the SRAMs as the kit's black boxes, and the top's DRC and LVS take the partition as a black box that passed its own run.
 - Static IR drop was computed with ideal supplies at each level's pins, as described under *Power*.
 - The views have not been compared with committed copies, since sign-off lists no rebuilt view yet.
+
+Release 1.2, the 133 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1's top and partition laid out again for ``clk`` at 7.5 ns (133.3 MHz) in ``func``, with the same function, SRAMs and port latencies. ``pclk`` stays at 20 ns and the shift clock at 40 ns. The outline, the pins with their layers, shapes and positions, and the pin order are release 1.1's, and the grade's sign-off holds them to release 1.1's top. The chip's floorplan, its routes to the pins and its grid therefore stay as they are. What the chip changes is its timing: it reads the grade's Liberty, SPEF and SDC views of both levels (``ppm_channel_133`` and ``cygnus_ppm_133``) in place of release 1.1's. The grade's GDS and netlists replace release 1.1's at assembly. The LEF keeps release 1.1's pins and obstructions, and its antenna figures are written again from the new layout.
+
+The port budgets stay in nanoseconds as under *Port timing*, because the neighbours' delays do not depend on the top's clock. Three things follow the period:
+
+- ``scan_in[4:0]``, ``scan_en``, ``test_mode`` and ``scan_out[4:0]`` get a quarter of 7.5 ns in ``func``, 1.875 ns. ``scan_in[5]`` and ``scan_out[5]`` keep 5.0 ns on ``pclk``.
+- ``rst_n`` and ``presetn`` are bounded by 7.5 ns to the reset synchronizers, with no hold check.
+- Crossings between ``clk`` and ``pclk`` are bounded by 7.5 ns in ``func``.
+
+The SRAM clock pins of the grade are clocked early. Each is tapped from its level's register tree at a point that, at slow, is earlier than the mean arrival at the registers around it by a fixed offset per macro type, derived in the specification (*133 MHz grade*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Level
+     - Offset at slow_1p08V_125C
+     - Offset at fast_1p32V_m40C
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist (CCDF, two per partition)
+     - ``ppm_channel``
+     - 0.50 ns
+     - 0.22 ns
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist (pulse histograms)
+     - ``ppm_channel``
+     - 0.80 ns
+     - 0.36 ns
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist (descriptor FIFO, two)
+     - ``cygnus_ppm``
+     - 0.30 ns
+     - 0.13 ns
+
+The offsets are inside the block and its timing models, so the chip provides nothing for them. A flat timing run of the top shows them as SRAM clock pins that are reached early, which is intended: every path into an SRAM has the offset less time, and every path out of one the offset more. No port path starts or ends at an SRAM, and the port budgets count from the mean arrival at the registers, so the offsets do not move them.
+
+Timing figures of the grade (run pending):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+   * - Mean ``clk`` insertion to the top's registers, slow / fast
+     - (run pending)
+   * - Mean ``pclk`` insertion to the top's registers, slow / fast
+     - (run pending)
+   * - SRAM clock offsets reached, each level, slow / fast
+     - (run pending)
+   * - Flat setup slack at slow, hold slack at fast
+     - (run pending)
+   * - Latest partition input and output against their budgets
+     - (run pending)
+   * - Power in the workload at 7.5 ns
+     - (run pending)

@@ -160,6 +160,208 @@ With H of 0 or 1, or at most D + W, the flag never outlasts the window, so the g
 
 Release 1.1 is built as a functional ECO on release 1.0's routed top, with the partitions as released. The RTL, model and bench changes are a patch (``eco/holdoff.patch``) that the build applies to a copy of the released sources. The ECO stage takes the new logic from that RTL, mapped on its own, and places it into free sites beside the gate generator and the register block without moving a released cell. Its 49 registers are scan flops on the top's ``clk`` chains, which stay balanced at 1,774 each. The run record (e01) gives how it was built and what it changed.
 
+133 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is release 1.1's function, holdoff included, laid out again for ``clk`` at 7.5 ns (133.3 MHz) in ``func``. ``pclk`` stays at 20 ns and the shift clock at 40 ns. The SRAMs, the partition and top outlines, the top's pins and their order are release 1.1's, and the partition's pin plan is release 1.0's. Corners, derates and uncertainties are those of *Clocks, modes and resets*. The modules keep their names, and the two levels are signed off as ``ppm_channel_133`` and ``cygnus_ppm_133``.
+
+No register stage is added or removed on a port path, so every latency that the interface note fixes stays as in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - Sample port to ``trace_data`` at the top
+     - exactly 9 cycles
+   * - Partition pins to ``trace_data`` of the partition
+     - 6 cycles
+   * - Pulse into the fit engine to ``pulse_valid``
+     - 25 cycles
+   * - ``cfg_sel`` to ``cfg_ack``
+     - 4 cycles
+
+The grade changes two units of the partition, the CCDF update and the pulse-histogram write, each inside its unit (see *Known misses at 7.5 ns*). The changes are a patch (``grade133/rtl.patch``) that the build applies after the holdoff patch to a copy of the released sources. Both add or remove registers, so equivalence checking does not cover them, and the released benches of both levels, run unedited on the grade's RTL and netlists, carry the proof that the function at the ports is unchanged (run pending).
+
+SRAM clock offsets
+~~~~~~~~~~~~~~~~~~
+
+At 7.5 ns the 2P read does not fit in a cycle when the SRAM and its read-data register are clocked together. The SRAM inputs also sample late: data, bit mask and address have a negative setup time and a hold time of up to 1 ns at slow, and this hold time is what the hold padding of release 1.0 served. Each SRAM clock pin is therefore tapped from the register tree at a point that is earlier, at slow, than the mean arrival at the registers around it by an offset E, one figure per macro type. E adds to the time of every read and to the hold margin of every input, and is taken from the setup margin of every input.
+
+E is made of tree buffers, so it shrinks at fast with the tree. The clock buffers alone (sg13g2_buf_4 to sg13g2_buf_16) run at 0.53 of their slow delay at fast_1p32V_m40C. The built trees shrink further, to 0.444 in the partition (1.234 to 0.548 ns) and 0.430 at the top (2.521 to 1.085 ns, so05). We take the tree figure, the smaller one, because hold at fast relies on it.
+
+The checks are counted as follows, with the launching register's clock-to-output t_reg and the SRAM's t_sram:
+
+- Read: 1.05 t_sram + setup of the read-data register + 0.25 ns + 0.05 ns of clock OCV between the two branches must not exceed 7.5 ns + E.
+- Input setup: a path of 1 ns from a register, clock-to-output included, derated by 1.05, plus the SRAM's setup time, 0.25 ns and 0.05 ns must not exceed 7.5 ns - E.
+- Input hold: the padding needed at each corner is the SRAM's hold time + 0.05 ns - 0.95 t_reg - E, with E at that corner and no wire. This is the shortest path, a register driving the pin directly.
+
+The SRAM views are read at slow_1p08V_125C and fast_1p32V_m55C, and the cell views at slow_1p08V_125C and fast_1p32V_m40C, as the flow pairs them. Every figure is taken at one operating point: 0.1 ns slew at the clock pins of the SRAM and its registers and at the SRAM inputs, and a read-data load of 10 fF or of 64 fF (the ``DOUT`` pins' ``max_capacitance``). A long read route is counted as 64 fF with 0.4 ns slew at the register's ``D``. The launching register is the fastest of sg13g2_dfrbp_1, dfrbpq_1, sdfrbp_1 and sdfrbpq_1 into 10 fF (0.322 ns at slow, 0.151 ns at fast), and the read-data register is sg13g2_dfrbp_1, whose setup is 0.20 to 0.33 ns at the slews above. Each input figure is the worst over the pins of its group, both ports, rising and falling data and every condition of the arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM figure (ns)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - Read clock-to-output at slow, 10 / 64 fF
+     - 6.617 / 6.727
+     - 5.190 / 5.298
+     - 6.478 / 6.589
+   * - Write data and bit mask: setup at slow
+     - -0.805
+     - -0.689
+     - -0.771
+   * - Write data and bit mask: hold at slow / fast
+     - 0.980 / 0.337
+     - 0.854 / 0.296
+     - 0.994 / 0.351
+   * - Address: setup at slow
+     - -0.595
+     - -0.595
+     - -0.595
+   * - Address: hold at slow / fast
+     - 0.848 / 0.337
+     - 0.848 / 0.337
+     - 0.848 / 0.337
+   * - Enables (``WEN``, ``REN``, ``MEN``): setup at slow
+     - 0.447
+     - 0.447
+     - 0.447
+   * - Enables: hold at slow / fast
+     - 0.408 / 0.185
+     - 0.408 / 0.185
+     - 0.408 / 0.185
+
+The derivation below is printed by ``scripts/sram_timing.py``, which reads the Liberty files from the kit and stops with an error when a file, pin or table that it needs is missing, or when a chosen E lies outside its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derivation (ns)
+     - 2P 512x32 (CCDF)
+     - 1P 256x32 (pulse histograms)
+     - 1P 512x64 (descriptor FIFO)
+   * - Read need, long route (64 fF, 0.4 ns at ``D``)
+     - 7.692
+     - 6.191
+     - 7.547
+   * - Smallest E, from the read
+     - 0.192
+     - 0 (1.309 to spare)
+     - 0.047
+   * - Largest E, from a 1 ns input path (enables)
+     - 5.70
+     - 5.70
+     - 5.70
+   * - Padding at E = 0, data and bit mask, slow / fast
+     - 0.724 / 0.244
+     - 0.598 / 0.203
+     - 0.738 / 0.257
+   * - Padding at E = 0, address, slow / fast
+     - 0.592 / 0.244
+     - 0.592 / 0.244
+     - 0.592 / 0.244
+   * - E that removes all input padding
+     - 0.724
+     - 0.598
+     - 0.738
+   * - E chosen, slow / fast
+     - 0.50 / 0.222
+     - 0.80 / 0.355
+     - 0.30 / 0.129
+   * - Padding left, data and bit mask, slow / fast
+     - 0.224 / 0.022
+     - 0 / 0
+     - 0.438 / 0.128
+   * - Padding left, address, slow / fast
+     - 0.092 / 0.022
+     - 0 / 0
+     - 0.292 / 0.115
+
+The enables need no padding at any E. The choice for each type:
+
+- **2P 512x32.** The read needs 0.19 ns in the worst case. 0.50 ns leaves about 0.3 ns for the read-data routes, which leave the CCDF channel around the SRAMs and run longer than their placement estimate. More E would remove more padding, but each input of these SRAMs lies behind logic (the update cone into ``B_DIN``, the readout multiplexer into the read address and enables), and each loses all of E. At trial placement (run p133) the worst ``B_DIN`` path had 2.774 ns with ideal clocks, so 0.50 ns costs it nothing that matters.
+- **1P 256x32.** The read (5.3 ns) needs no E. With the write word registered (see below), ``A_DIN`` is driven from a register with a whole cycle, so E serves hold. 0.60 ns at slow removes every delay cell on the inputs, and 0.80 ns keeps 0.2 ns at slow and 0.09 ns at fast beyond that for the skew between the taps and the launching registers.
+- **1P 512x64.** The read needs 0.05 ns. 0.30 ns leaves 0.25 ns for the route into the read register, which sits behind its clock gate. Address, write and enable come from the FIFO's write decision (``write_ok`` from ``fifo_full`` and the pointer compare), which loses all of E, so more is not taken. The top's worst hold path in release 1.1 ends at the lower SRAM's address (+0.035 ns at fast, so08), and E adds 0.129 ns there.
+
+The clock-tree stage reports the offset it reached at each SRAM clock pin at slow. Flat timing shows the SRAM clock pins early at both levels (run pending).
+
+Budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+The partition budgets keep their fractions of the period, so the budget file is unchanged: the top brings an input to the pin by 45% (3.375 ns), and the partition brings an output to the pin by 35% (2.625 ns), which leaves 4.875 ns to the top's wire. Every hold figure stays 0.
+
+The top's port budgets stay in nanoseconds, because the neighbours' delays do not scale with our clock. Only the scan ports of ``clk`` follow the period, since the tester's budget for them is a quarter of the ``func`` period (``constraints/cygnus_ppm_133_func.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, max / min (ns)
+   * - ``sample_valid``, ``sample_data``, ``trigger`` (in)
+     - ``clk``
+     - 3.3 / 0
+   * - ``trace_valid``, ``trace_data``, ``desc_valid``, ``desc_data``, ``desc_last`` (out), ``desc_ready`` (in)
+     - ``clk``
+     - 4.2 / 0
+   * - APB inputs and outputs
+     - ``pclk``
+     - 9.0 / 0
+   * - ``scan_in[4:0]``, ``scan_en``, ``test_mode`` (in), ``scan_out[4:0]`` (out)
+     - ``clk``
+     - 1.875 / 0
+   * - ``scan_in[5]`` (in), ``scan_out[5]`` (out)
+     - ``pclk``
+     - 5.0 / 0
+   * - ``rst_n``, ``presetn`` and the ``clk``/``pclk`` crossings
+     - both
+     - maximum delay 7.5, no hold check
+
+Release 1.1's latest partition input was ``scan_in[0]`` of ``u_channel1``, at its pin 3.458 ns after the clock (41.5% of 8.333 ns, so05). With the scan ports still held to 2.08 ns outside, that pin would read 46.1% of 7.5 ns against 45%. With a quarter of 7.5 ns outside it reads 43.4%. The grade's own figure is (run pending).
+
+Known misses at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's paths lose 0.833 ns at the shorter period, and a path that ends at an SRAM input loses E on top. Four paths then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1 slack at slow
+     - At 7.5 ns
+     - Fix
+     - Grade (p133)
+   * - CCDF forwarding loop, ``u_ccdf.last_written[28]``, in all four channels
+     - +0.384 ns (h01)
+     - about -0.45 ns
+     - in the grade: the loop is removed
+     - (run pending)
+   * - Pulse-histogram increment into ``A_DIN`` of the 1P 256x32
+     - +1.149 ns without its three delay cells, ``A_DIN[8]`` +0.334 ns (h01)
+     - -0.18 ns with E = 0.5 ns, ``A_DIN[8]`` about -1.0 ns
+     - in the grade: a registered write word
+     - (run pending)
+   * - ``trigger_q`` through the holdoff gate to ``u_gate_gen.slots_left[24]``
+     - +0.382 ns (so07)
+     - about -0.45 ns
+     - candidate: decide acceptance from registered terms
+     - (run pending)
+   * - ``desc_ready`` to the output stage's clock gate
+     - +0.394 ns (so05)
+     - about -0.44 ns
+     - candidate: a register at the east pins with a skid stage
+     - (run pending)
+
+The two candidate fixes at the top are made only if a placed report of the grade shows the miss. The register for ``desc_ready`` would have about 2.7 ns from the pin, and its skid stage keeps the valid/ready rule and the beat order at the port as they are.
+
+**CCDF update.** The read, the data register and the write keep their cycles t, t+1 and t+2, but the forwarding registers are gone. The word read for slot n holds every count up to slot n-3, because the write of n-2 lands on the read edge, where the SRAM returns the old word, and the write of n-1 comes a cycle later. The count written for n is therefore the registered SRAM word plus one for the slot and one for each of n-1 and n-2 that hit the same bin, 1 to 3 in all. The two bin compares are made one stage early and registered, as before. The sum saturates once at 2^32-1, which gives the same count as three saturating increments. Both SRAM words are updated side by side and bit 9 of the bin picks one afterwards, so that its fanout stays off the adders. The path now runs from the data register to ``B_DIN`` with no loop: a 2-bit add of the low bits, a five-level AND tree over bits 31 to 2, the saturation select, the bin select and the clear select. It has the whole cycle less E.
+
+**Pulse histograms.** Each read-modify-write reads in one step, registers the data at the SRAM pins in the next, registers the incremented word in the one after, and writes that word from its register. The four are interleaved as R0 R1 R2 W0 R3 W1 W2 W3, still eight cycles a pulse. W0 and W3 come three steps after their reads and W1 and W2 four steps after, since the data register holds R2's word and the write register W1's word through step 4, in which the width is read. The write register is 0 outside a sequence, so the clear sweep writes it directly. ``A_DIN`` is then driven by a register alone, and its hold rests on E, which by the derivation above leaves no padding there (delay cells in the grade: run pending). The four words of one pulse are still in different histograms, so no forwarding is needed.
+
 Size and FIR_TAPS
 -----------------
 
