@@ -55,6 +55,32 @@ proc is_supply {net} {
   return [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
 }
 
+# Whether a grid piece is the pad of a single via stack: it touches vias of its net, and they all share one point.
+# cuts holds the supply vias by net, layer and column of x, grid_column wide.
+proc stack_pad {cuts net box} {
+  global grid_column
+  set layer [[$box getTechLayer] getName]
+  set x0 -1e12
+  set y0 -1e12
+  set x1 1e12
+  set y1 1e12
+  set touched 0
+  for {set column [expr {[$box xMin] / $grid_column}]} {$column <= [$box xMax] / $grid_column} {incr column} {
+    set key [list $net $layer $column]
+    if {![dict exists $cuts $key]} continue
+    foreach via [dict get $cuts $key] {
+      lassign $via vx0 vy0 vx1 vy1
+      if {$vx0 >= [$box xMax] || $vx1 <= [$box xMin] || $vy0 >= [$box yMax] || $vy1 <= [$box yMin]} continue
+      incr touched
+      set x0 [expr {max($x0, $vx0)}]
+      set y0 [expr {max($y0, $vy0)}]
+      set x1 [expr {min($x1, $vx1)}]
+      set y1 [expr {min($y1, $vy1)}]
+    }
+  }
+  return [expr {$touched > 0 && $x0 < $x1 && $y0 < $y1}]
+}
+
 proc routing_level {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
@@ -420,8 +446,31 @@ if {[catch {
   # Grid shapes by layer. At the top, Metal2 to Metal5 may carry only the pieces of via stacks (no side over 10 um):
   # landing pads, and the short Metal4 links that the ECO of release 1.1 adds between a rail and the stack of the
   # next rail of its net. Metal5 so stays free for signals over the descriptor SRAMs.
+  # Settings with power_links 0 admit no links: each such piece must then be the pad of one stack.
+  set links [expr {[$settings eval {info exists power_links}] ? [$settings eval {set power_links}] : 1}]
+  set cuts {}
+  set grid_column [ord::microns_to_dbu 10.0]
+  if {!$links} {
+    foreach net [$block getNets] {
+      if {![is_supply $net]} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} continue
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            for {set column [expr {[$box xMin] / $grid_column}]} {$column <= [$box xMax] / $grid_column} {incr column} {
+              dict lappend cuts [list [$net getName] [$layer getName] $column] $shape
+            }
+          }
+        }
+      }
+    }
+  }
   set layers {}
   set stray {}
+  set pads 0
   foreach net [$block getNets] {
     if {![is_supply $net]} continue
     foreach swire [$net getSWires] {
@@ -430,13 +479,20 @@ if {[catch {
         set layer [[$box getTechLayer] getName]
         dict incr layers $layer
         if {$layer in $allowed} continue
-        if {$level ne "ppm_channel" && $layer in {Metal2 Metal3 Metal4 Metal5} && [um [$box getDX]] <= 10.0 && [um [$box getDY]] <= 10.0} continue
+        if {$level ne "ppm_channel" && $layer in {Metal2 Metal3 Metal4 Metal5} && [um [$box getDX]] <= 10.0 && [um [$box getDY]] <= 10.0} {
+          if {$links} continue
+          if {[stack_pad $cuts [$net getName] $box]} {
+            incr pads
+            continue
+          }
+        }
         lappend stray "[$net getName] $layer [box_text $box]"
       }
     }
   }
+  set admitted [expr {$links ? "outside {$allowed}" : "outside {$allowed} and not the pad of one stack ($pads pads)"}]
   result [expr {[dict size $layers] > 0 && [llength $stray] == 0}] grid_layers \
-    "shapes by layer: $layers; [llength $stray] outside {$allowed} [lrange $stray 0 2]"
+    "shapes by layer: $layers; [llength $stray] $admitted [lrange $stray 0 2]"
 
   # TOP OUTLINE
   if {$level ne "ppm_channel"} {
