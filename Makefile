@@ -203,7 +203,7 @@ $$($(1)_DIR)/stamps/gds.sha: $$($(1)_DIR)/final.odb $$($(1)_GDS_IN) FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/final.def $$($(1)_LEFS) $$(SCRIPTS)/stream.py,$$($(1)_SETTINGS),VIEWS)
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/stamps/gds.sha
-	klayout -b -r $$(SCRIPTS)/stream.py -rd design=$(1) -rd def_file=$$($(1)_DIR)/final.def \
+	klayout -b -r $$(SCRIPTS)/stream.py -rd design=$(2) -rd def_file=$$($(1)_DIR)/final.def \
 	  -rd lef_files="$$($(1)_LEFS)" -rd gds_files="$$($(1)_GDS_IN)" -rd out_file=$$(@:.gds=_partial.gds) \
 	  2>&1 | tee $$($(1)_DIR)/logs/11_stream.log
 	mv $$(@:.gds=_partial.gds) $$@
@@ -438,16 +438,22 @@ $(ANTENNA_LEF_133): $(ppm_channel_133_DIR)/final.odb $(call abstract_dir,ppm_cha
 abstract-antenna-ppm_channel_133: $(ANTENNA_LEF_133)
 
 # RELEASE 1.1 OUTLINE
-# The grade top's [frozen] start: release 1.1's die, rows and pins, written
-# from its final database and committed. make grade-outline writes it again.
-GRADE_OUTLINE = grade133/cygnus_ppm_11_outline.def
+# The grade top's [frozen] start: release 1.1's die, core, rows, macros and
+# pins, written from its final database into a committed DEF (make
+# grade-outline writes it again), and read back into a database here.
+GRADE_OUTLINE    = grade133/cygnus_ppm_11_outline.def
+GRADE_OUTLINE_DB = $(GRADE_DIR)/cygnus_ppm_11_outline.odb
 .PHONY: grade-outline
 grade-outline: $(ECO_DIR)/final.odb scripts/outline_def.tcl
 	OUTLINE_DB=$< OUTLINE_DEF=$(GRADE_OUTLINE) $(OPENROAD) scripts/outline_def.tcl
 
+$(GRADE_OUTLINE_DB): $(GRADE_OUTLINE) scripts/outline_odb.tcl $(cygnus_ppm_133_LEFS)
+	mkdir -p $(dir $@)
+	OUTLINE_DEF=$(GRADE_OUTLINE) OUTLINE_LEFS="$(cygnus_ppm_133_LEFS)" OUTLINE_DB=$@ $(OPENROAD) scripts/outline_odb.tcl
+
 # GRADE BUILD
 .PHONY: grade
-grade: grade-reference-synth place-ppm_channel_133 gds-ppm_channel_133 abstract-ppm_channel_133 \
+grade: grade-reference-synth $(GRADE_OUTLINE_DB) place-ppm_channel_133 gds-ppm_channel_133 abstract-ppm_channel_133 \
   abstract-antenna-ppm_channel_133 place-cygnus_ppm_133 gds-cygnus_ppm_133
 
 # CI GATE
