@@ -47,3 +47,15 @@ ppm_channel,setup_slack_ns,0.260955
 ppm_channel,synth_cells,18481
 ppm_channel,timed_endpoints,10650
 ppm_channel,wire_length_um,887789
+ppm_channel_133,cell_area_um2,298298
+ppm_channel_133,core_area_um2,1.1805e+06
+ppm_channel_133,die_area_um2,1.21386e+06
+ppm_channel_133,excepted_endpoints,0
+ppm_channel_133,exceptions,4
+ppm_channel_133,hold_slack_ns,0.061692
+ppm_channel_133,period_ns,7.5
+ppm_channel_133,power_mw,13.3326
+ppm_channel_133,setup_slack_ns,0.0835
+ppm_channel_133,synth_cells,19036
+ppm_channel_133,timed_endpoints,10458
+ppm_channel_133,wire_length_um,917221
