@@ -36,6 +36,7 @@ cygnus_ppm_133_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(
 cygnus_ppm_133_CONSTRAINTS = $(cygnus_ppm_133_SDC) $(wildcard /opt/signoff/sdc.tcl)
 cygnus_ppm_133_SCRIPT_pdn = flow/scripts_133/pdn.tcl
 cygnus_ppm_133_SCRIPT_cts = flow/scripts_133/cts.tcl
+cygnus_ppm_133_SCRIPT_eco = flow/scripts_133/eco.tcl
 
 # The top is floorplanned from the routed partition's abstract. CI can write
 # it from the placed partition instead (ABSTRACT_STAGE=6_place), which is
