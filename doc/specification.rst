@@ -181,7 +181,7 @@ No register stage is added or removed on a port path, so every latency that the 
    * - ``cfg_sel`` to ``cfg_ack``
      - 4 cycles
 
-The grade changes two units of the partition, the CCDF update and the pulse-histogram write, each inside its unit (see *Known misses at 7.5 ns*). The changes are a patch (``grade133/rtl.patch``) that the build applies after the holdoff patch to a copy of the released sources. Both add or remove registers, so equivalence checking does not cover them, and the released benches of both levels, run unedited on the grade's RTL and netlists, carry the proof that the function at the ports is unchanged (run pending).
+The grade changes two units of the partition, the CCDF update and the pulse-histogram write, each inside its unit (see *Known misses at 7.5 ns*). The changes are a patch (``grade133/rtl.patch``) that the build applies after the holdoff patch to a copy of the released sources. Both add or remove registers, so the partition's netlist is proved only against the grade's own synthesis, and the released benches of both levels, run unedited on the grade's RTL and netlists, carry the proof that the function at the ports is unchanged: every bench run passes on the RTL and on both netlists of both levels in so133. The top's RTL is release 1.1's, and its netlist is proved against the synthesis of release 1.1's patched RTL.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -339,28 +339,28 @@ Release 1.1's paths lose 0.833 ns at the shorter period, and a path that ends at
      - +0.384 ns (h01)
      - about -0.45 ns
      - in the grade: the loop is removed
-     - (run pending)
+     - no loop; the write data into ``B_DIN`` at +2.774 ns placed (+0.651 ns before the change)
    * - Pulse-histogram increment into ``A_DIN`` of the 1P 256x32
      - +1.149 ns without its three delay cells, ``A_DIN[8]`` +0.334 ns (h01)
      - -0.18 ns with E = 0.5 ns, ``A_DIN[8]`` about -1.0 ns
      - in the grade: a registered write word
-     - (run pending)
+     - ``A_DIN`` +6.934 ns placed (+1.119 ns before), the increment into the write word +2.891 ns
    * - ``trigger_q`` through the holdoff gate to ``u_gate_gen.slots_left[24]``
      - +0.382 ns (so07)
      - about -0.45 ns
      - candidate: decide acceptance from registered terms
-     - (run pending)
+     - +1.800 ns at the top's trial placement (t133), so not made
    * - ``desc_ready`` to the output stage's clock gate
      - +0.394 ns (so05)
      - about -0.44 ns
      - candidate: a register at the east pins with a skid stage
-     - (run pending)
+     - +0.080 ns at the top's trial placement (t133), so not made
 
 The two candidate fixes at the top are made only if a placed report of the grade shows the miss. The register for ``desc_ready`` would have about 2.7 ns from the pin, and its skid stage keeps the valid/ready rule and the beat order at the port as they are.
 
 **CCDF update.** The read, the data register and the write keep their cycles t, t+1 and t+2, but the forwarding registers are gone. The word read for slot n holds every count up to slot n-3, because the write of n-2 lands on the read edge, where the SRAM returns the old word, and the write of n-1 comes a cycle later. The count written for n is therefore the registered SRAM word plus one for the slot and one for each of n-1 and n-2 that hit the same bin, 1 to 3 in all. The two bin compares are made one stage early and registered, as before. The sum saturates once at 2^32-1, which gives the same count as three saturating increments. Both SRAM words are updated side by side and bit 9 of the bin picks one afterwards, so that its fanout stays off the adders. The path now runs from the data register to ``B_DIN`` with no loop: a 2-bit add of the low bits, a five-level AND tree over bits 31 to 2, the saturation select, the bin select and the clear select. It has the whole cycle less E.
 
-**Pulse histograms.** Each read-modify-write reads in one step, registers the data at the SRAM pins in the next, registers the incremented word in the one after, and writes that word from its register. The four are interleaved as R0 R1 R2 W0 R3 W1 W2 W3, still eight cycles a pulse. W0 and W3 come three steps after their reads and W1 and W2 four steps after, since the data register holds R2's word and the write register W1's word through step 4, in which the width is read. The write register is 0 outside a sequence, so the clear sweep writes it directly. ``A_DIN`` is then driven by a register alone, and its hold rests on E, which by the derivation above leaves no padding there (delay cells in the grade: run pending). The four words of one pulse are still in different histograms, so no forwarding is needed.
+**Pulse histograms.** Each read-modify-write reads in one step, registers the data at the SRAM pins in the next, registers the incremented word in the one after, and writes that word from its register. The four are interleaved as R0 R1 R2 W0 R3 W1 W2 W3, still eight cycles a pulse. W0 and W3 come three steps after their reads and W1 and W2 four steps after, since the data register holds R2's word and the write register W1's word through step 4, in which the width is read. The write register is 0 outside a sequence, so the clear sweep writes it directly. ``A_DIN`` is then driven by a register alone, and its hold rests on E, which by the derivation above leaves no padding there. The partition has 47 delay cells in all at the clock-tree stage (r133), against 149 with E = 0 (p133) and 217 in release 1.0. The four words of one pulse are still in different histograms, so no forwarding is needed.
 
 Size and FIR_TAPS
 -----------------

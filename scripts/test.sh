@@ -61,16 +61,17 @@ step early_cygnus_ppm_eco \
 step floorplan_ppm_channel \
   env FLOORPLAN_DB="$PARTITION_DIR/5_gpl.odb" openroad -no_init -no_splash -threads "$JOBS" -exit scripts/check_floorplan.tcl
 
-# Release 1.2: the grade's sources and its configurations' function checks,
-# then the grade partition's flow through global placement at 7.5 ns and the
-# early checks of both grade levels
+# Release 1.2: the grade's sources and its configurations' lock, design and
+# bench, then the grade partition's flow through global placement at 7.5 ns
+# and the early checks of both grade levels. The grade's coverage and mutants
+# run in sign-off only, which keeps this command near 20 minutes.
 GRADE_PARTITION_DIR="${ppm_channel_133_DIR:-build/ppm_channel_133}"
 GRADE_TOP_DIR="${cygnus_ppm_133_DIR:-build/cygnus_ppm_133}"
 step grade_src make grade-src
 step signoff_ppm_channel_133 \
-  signoff run signoff/ppm_channel_133.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/ppm_channel_133"
+  signoff run signoff/ppm_channel_133.toml -j "$JOBS" --only lock,design,bench --out "$OUT/ppm_channel_133"
 step signoff_cygnus_ppm_133 \
-  signoff run signoff/cygnus_ppm_133.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/cygnus_ppm_133"
+  signoff run signoff/cygnus_ppm_133.toml -j "$JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133"
 step ci_place_133 make ci-place-133 THREADS="$JOBS"
 step abstract_ppm_channel_133 make abstract-ppm_channel_133 THREADS="$JOBS" ABSTRACT_STAGE=6_place
 step synth_cygnus_ppm_133 make synth-cygnus_ppm_133 THREADS="$JOBS" ABSTRACT_STAGE=6_place
