@@ -540,7 +540,7 @@ signoff-1.2: grade
 	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) --partition ppm_channel_133 --top cygnus_ppm_133 \
 	  --func-sdc $(cygnus_ppm_133_SDC) --out build/checks/flat_133 \
 	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_133); \
-	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel_133/report.json \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel_133/report.json --partition-name ppm_channel_133 \
 	  --top $(SIGNOFF_OUT)/cygnus_ppm_133/report.json --top-name cygnus_ppm_133; \
 	run env FLOORPLAN_DB=$(ppm_channel_133_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133_SETTINGS) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \

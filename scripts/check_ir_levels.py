@@ -53,13 +53,14 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of partition and top added per rail.")
     parser.add_argument("--partition", default="build/signoff/ppm_channel/report.json")
     parser.add_argument("--top", default="build/signoff/cygnus_ppm/report.json")
+    parser.add_argument("--partition-name", default="ppm_channel", help="sign-off name of the partition's run, such as a grade's")
     parser.add_argument("--top-name", default="cygnus_ppm", help="sign-off name of the top's run, such as an ECO's")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     args = parser.parse_args()
 
-    partition, partition_source = drops(args.partition, "ppm_channel")
+    partition, partition_source = drops(args.partition, args.partition_name)
     top, top_source = drops(args.top, args.top_name)
-    for level, found, source in (("ppm_channel", partition, partition_source), (args.top_name, top, top_source)):
+    for level, found, source in ((args.partition_name, partition, partition_source), (args.top_name, top, top_source)):
         figures = ", ".join(f"{rail} {value:.3f}%" for rail, value in sorted(found.items()))
         print(f"IR {level}: {source}: {figures}")
 
@@ -69,7 +70,7 @@ def main():
         outer = top.get(rail)
         name = rail
         if inner is None or outer is None:
-            missing = "ppm_channel" if inner is None else args.top_name
+            missing = args.partition_name if inner is None else args.top_name
             print(f"IR FAIL {name}: not measured at {missing}")
             failed = True
             continue
