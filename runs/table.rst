@@ -276,3 +276,43 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean at every level; strict antenna deck: no marker on either top
      - IR VSS 0.402% (1.0 top), 0.155% (ECO top)
      - ``so08_release_11_clean.rst``
+   * - p133
+     - ppm_channel_133
+     - release 1.2 trial: placement at 7.5 ns before and after the CCDF and pulse-histogram changes, clock tree with E = 0 and with the planned offsets
+     - -0.030 placed (2P reads); -0.104 after the tree
+     -
+     - 0
+     -
+     -
+     - 20,163 cells placed (19,696 before); 44 delay cells with E, 149 without
+     - ``p133_partition_trial.rst``
+   * - r133
+     - ppm_channel_133
+     - grade partition to GDS; sign-off's clock slew on a far register, fixed in the grade's tree stage and rebuilt
+     - -0.482 at global route, 0 routed
+     - 0
+     - 0
+     - 0
+     - 0 router violations
+     - 47 delay cells, 4 far-register buffers
+     - ``r133_partition_closure.rst``
+   * - t133
+     - cygnus_ppm_133
+     - grade top: trial placement on the placed partition, then to GDS; ECO stage buffers long nets of moved cells, repairs setup to 0.35 ns and buffers slow clock-gate enables
+     - +0.080 placed; 0 routed
+     - 0
+     - -0.105 in the flow's budget views (four chain joints); met at sign-off
+     - 0
+     - 0 router violations
+     - 591 hold buffers, 25 far-register buffers; SRAM offsets 0.239 and 0.282 ns
+     - ``t133_top.rst``
+   * - so133
+     - both grade levels
+     - sign-off of ``ppm_channel_133`` and ``cygnus_ppm_133``: SIGNOFF PASS at both, ``frozen`` and ``equiv`` against release 1.1; every own script passing on the grade top
+     - +0.084 / +0.112; flat +0.084
+     - 0
+     - +0.062 / +0.043; flat +0.037
+     -
+     - clean; strict antenna deck: one net at 200.6
+     - IR VDD 0.231%, VSS 0.254% summed; 63.58 mW
+     - ``so133_signoff_grade.rst``
