@@ -108,7 +108,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 
 ## Hand-off
 
-`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and so133's extraction, and `runs/handoff_manifest_1.2.rst` lists them. The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
 
 ## Layout of the repository
 
