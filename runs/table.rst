@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean; strict antenna deck: one net at 200.6
      - IR VDD 0.231%, VSS 0.254% summed; 63.58 mW
      - ``so133_signoff_grade.rst``
+   * - g133
+     - cygnus_ppm_133
+     - grade top grid: descriptor grid halo less the TopMetal1 spacing, so the rail beside the upper SRAM gets its stacks; floorplan check admits no Metal4 power at the grade top
+     -
+     -
+     -
+     -
+     - floorplan check passes the grade top, fails release 1.1's links
+     - VSS rail at y 1436.40 um: 16 stacks (release 1.0: 0); top VSS drop 0.164%
+     - ``g133_top_grid.rst``
