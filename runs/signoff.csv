@@ -25,7 +25,7 @@ cygnus_ppm_133,bench_trace_latency_spread,0
 cygnus_ppm_133,cell_area_um2,251084
 cygnus_ppm_133,core_area_um2,6.45265e+06
 cygnus_ppm_133,die_area_um2,6.45265e+06
-cygnus_ppm_133,excepted_endpoints,376
+cygnus_ppm_133,excepted_endpoints,408
 cygnus_ppm_133,exceptions,14
 cygnus_ppm_133,hold_slack_ns,0.04264
 cygnus_ppm_133,max_delays_ns,27.5
@@ -33,7 +33,7 @@ cygnus_ppm_133,period_ns,7.5
 cygnus_ppm_133,power_mw,63.5822
 cygnus_ppm_133,setup_slack_ns,0.014572
 cygnus_ppm_133,synth_cells,7295
-cygnus_ppm_133,timed_endpoints,14542
+cygnus_ppm_133,timed_endpoints,14558
 cygnus_ppm_133,wire_length_um,1.35119e+06
 cygnus_ppm_eco,bench_dropped_pulses,0
 cygnus_ppm_eco,bench_dropped_samples,0
