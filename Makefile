@@ -28,6 +28,8 @@ ppm_channel_133_DIR ?= build/ppm_channel_133
 ppm_channel_133_SDC ?= constraints/ppm_channel_133_func.sdc
 ppm_channel_133_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ppm_channel_133.json"))["files"]))')
 ppm_channel_133_CONSTRAINTS = $(ppm_channel_133_SDC) $(wildcard constraints/ppm_channel_budget.tcl) $(wildcard /opt/signoff/sdc.tcl)
+ppm_channel_133_SCRIPT_place  = flow/scripts_133/place.tcl
+ppm_channel_133_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 ppm_channel_133_SCRIPT_cts = flow/scripts_133/cts.tcl
 
 cygnus_ppm_133_DIR ?= build/cygnus_ppm_133
@@ -35,6 +37,8 @@ cygnus_ppm_133_SDC ?= constraints/cygnus_ppm_133_func.sdc
 cygnus_ppm_133_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm_133.json"))["files"]))')
 cygnus_ppm_133_CONSTRAINTS = $(cygnus_ppm_133_SDC) $(wildcard /opt/signoff/sdc.tcl)
 cygnus_ppm_133_SCRIPT_pdn = flow/scripts_133/pdn.tcl
+cygnus_ppm_133_SCRIPT_place  = flow/scripts_133/place.tcl
+cygnus_ppm_133_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 cygnus_ppm_133_SCRIPT_cts = flow/scripts_133/cts.tcl
 cygnus_ppm_133_SCRIPT_eco = flow/scripts_133/eco.tcl
 
@@ -145,10 +149,13 @@ $$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/stamps/gpl.sha
 	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_gpl) 2>&1 | tee $$($(1)_DIR)/logs/5_gpl.log
 
 $$($(1)_DIR)/stamps/place.sha: $$($(1)_DIR)/5_gpl.odb FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_place),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_place) $$($(1)_SCRIPT_mirror),$$($(1)_SETTINGS),VIEWS PLACEMENT REPAIR)
 
+# A level that names a mirror script runs the mirroring pass in a second
+# session, on the database that its placement script saved.
 $$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/stamps/place.sha
 	$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_place) 2>&1 | tee $$($(1)_DIR)/logs/6_place.log
+	$$(if $$($(1)_SCRIPT_mirror),$$($(1)_ENV) $$(OPENROAD) $$($(1)_SCRIPT_mirror) 2>&1 | tee $$($(1)_DIR)/logs/6_mirror.log)
 
 $$($(1)_DIR)/stamps/report.sha: $$($(1)_DIR)/6_place.odb FORCE
 	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_report),$$($(1)_SETTINGS),VIEWS REPORT)
