@@ -59,3 +59,8 @@ The first build
 ---------------
 
 The first build of the top (on the partition before its far-register fix) and the rebuild with the fixed partition gave the same picture in the flow. Sign-off of the rebuild (so133, first top run) failed one check, ``electrical``: 311.8 fF on ``u_reset_ctrl.u_clk_running.stage2/Q`` against 300 fF at slow. The flop sits in the middle strip, and the ECO stage had moved one of its four loads (``_8390_``) out of the north channel to the channel's north end, so the net ran 1.16 mm. The flow's own extraction read 280 fF there, under the limit, so its report stayed clean. The grade's ECO stage (``flow/scripts_133/eco.tcl``) now gives a net of a moved cell that spans more than 400 um a strong buffer beside its driver. A buffer halfway would stand in the channel, where the stage legalizes no new cell, and the first try of the fix failed there (DPL-0036). On the routed database it buffers two nets, ``_0310_`` (1,158 um) and ``net3674`` (1,198 um).
+
+Repeatability
+-------------
+
+The clean-checkout build of the release commit (so133c) gave the same partition, byte for byte, and the same top up to global placement, but the top's placement stage mirrored 3,904 cells there against 3,905 in this build, and the tops differ from there on (the clean build's final DEF has 84,647 components against 84,631). Run again on the same global placement, the stage gave either count; run on the database read back, the mirroring pass gave 3,904 every time (run pl133). The grade's placement stage now runs the pass in a session of its own, and the databases that it builds are the clean build's. The figures above are of this build's top, which the release no longer rebuilds; so09 gives the release's.

@@ -326,3 +326,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - floorplan check passes the grade top, fails release 1.1's links
      - VSS rail at y 1436.40 um: 16 stacks (release 1.0: 0); top VSS drop 0.164%
      - ``g133_top_grid.rst``
+   * - pl133
+     - cygnus_ppm_133
+     - placement stage repeated on one global placement: the mirroring pass in the placement session gave 3,904 or 3,905 mirrored cells; alone on the database read back, 3,904 in 13 runs of 13; the grade's stage now runs it so
+     -
+     -
+     -
+     -
+     -
+     - split stage's ``6_place.odb`` byte-identical to the clean build's at both grade levels
+     - ``pl133_placement_repeat.rst``
