@@ -207,7 +207,7 @@ Rows F1 to F4 are the reading of release 1.2, the 133 MHz grade, before it was b
      - The CCDF forwarding loop (``u_ccdf.last_written[28]``) is the partition's next limit behind the pulse-histogram cone: +0.384 ns at 8.333 ns (run h01), so about -0.45 ns at 7.5 ns in all four channels. It runs from register to register, so an early SRAM clock cannot help it, and its ``updated`` net also feeds ``B_DIN`` of both 2P SRAMs, which lose E. The increment is already one AND tree per bit, so a faster increment alone does not close it.
      - high
      - The loop is removed. The count written is the registered SRAM word plus one for the slot and one for each of the two slots before it that hit the same bin, saturating once (specification, *133 MHz grade*).
-     - Trial placement of the partition at 7.5 ns (p133): the loop at +0.052 ns before, no loop after, the CCDF write data from +0.651 to +2.774 ns; partition sign-off at +0.084 ns (so133)
+     - Trial placement of the partition at 7.5 ns (p133): the loop at +0.052 ns before, no loop after, the CCDF write data from +0.651 to +2.774 ns; partition sign-off at +0.084 ns (so133, so09)
      - closed
    * - F2
      - The early SRAM clock does not come free on the write cones. The partition's worst released path is a write-data path: the pulse-histogram increment reads 1.149 - 0.833 - 0.5 = -0.18 ns with E = 0.5 ns, and ``A_DIN[8]`` about -1.0 ns. E built from tree buffers is only about 0.21 ns at fast for 0.5 ns at slow, against ``A_DIN[29]`` at -0.189 ns of hold without padding (h01), so hold repair could put delay cells back on the carry chain.
@@ -219,11 +219,11 @@ Rows F1 to F4 are the reading of release 1.2, the 133 MHz grade, before it was b
      - A trace latency that changes within the limit of 14 cycles breaks the benches that must run unedited. The top bench fails any trace latency but 9, the partition bench fixes trace at 6, pulse at 25 and register answer at 4 cycles, the descriptor stamp subtracts a fixed latency, and the chip lines its trace markers up on the 9 cycles.
      - medium
      - Every port latency stays as in release 1.1, and no stage is added on the sample, trace, pulse or register paths. No budget needs one: the latest sample input reached its pin at 21.2% of 8.333 ns (so05), 23.6% of 7.5 ns.
-     - The locked benches, unedited, on the grade's RTL and netlists: sign-off ``bench`` and ``gatesim`` of ``ppm_channel_133`` and ``cygnus_ppm_133``, trace latency 9 cycles (so133)
+     - The locked benches, unedited, on the grade's RTL and netlists: sign-off ``bench`` and ``gatesim`` of ``ppm_channel_133`` and ``cygnus_ppm_133``, trace latency 9 cycles (so133, so09)
      - closed
    * - F4
      - With the scan ports held to 2.08 ns outside in ``func`` (a quarter of 8.333 ns), ``scan_in[0]`` of ``u_channel1`` reaches its pin at 3.458 ns, 46.1% of 7.5 ns against the budget of 45%. This is the miss of C3 again.
      - low
      - The grade's scan ports in ``func`` get a quarter of 7.5 ns (1.875 ns), which gives 43.4%.
-     - Flat timing of the grade, budget lines of both modes: ``scan_in[0]`` at 38.1% at worst, all 792 pins met (so133)
+     - Flat timing of the grade, budget lines of both modes: ``scan_in[0]`` at 38.3% at worst, all 792 pins met (so09; 38.1% in so133)
      - closed

@@ -329,7 +329,7 @@ The SRAM clock pins of the grade are clocked early. Each is tapped from its leve
 
 The offsets are inside the block and its timing models, so the chip provides nothing for them. A flat timing run of the top shows them as SRAM clock pins that are reached early, which is intended: every path into an SRAM has the offset less time, and every path out of one the offset more. No port path starts or ends at an SRAM, and the port budgets count from the mean arrival at the registers, so the offsets do not move them.
 
-Timing figures of the grade, from flat timing of both levels on sign-off's extraction (so133):
+Timing figures of the grade, from flat timing of both levels on sign-off's extraction (so09, the clean-checkout build of the release):
 
 .. list-table::
    :header-rows: 1
@@ -337,14 +337,14 @@ Timing figures of the grade, from flat timing of both levels on sign-off's extra
    * - Figure
      - Grade
    * - Mean ``clk`` insertion to the top's registers, slow / fast
-     - 2.493 / 1.065 ns
+     - 2.612 / 1.119 ns
    * - Mean ``pclk`` insertion to the top's registers, slow / fast
-     - 1.039 / 0.431 ns
+     - 1.032 / 0.428 ns
    * - SRAM clock pins before the flops of their level (means), slow / fast
-     - top 0.21 / 0.08 ns; ``u_channel0`` 0.23 to 0.69 / 0.06 to 0.31 ns
+     - top 0.20 / 0.08 ns; ``u_channel0`` 0.23 to 0.69 / 0.06 to 0.31 ns
    * - Flat setup slack at slow, hold slack at fast
-     - +0.084 ns, +0.037 ns
+     - +0.084 ns, +0.050 ns
    * - Latest partition input and output against their budgets
-     - 38.1% (``scan_in[0]``) against 45%, 33.0% (``cfg_rdata[30]``) against 35%
+     - 38.3% (``scan_in[0]``) against 45%, 33.9% (``cfg_rdata[22]``) against 35%
    * - Power in the workload at 7.5 ns
-     - 63.58 mW (release 1.1: 59.6 mW at 8.333 ns)
+     - 63.60 mW (release 1.1: 59.6 mW at 8.333 ns)

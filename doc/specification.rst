@@ -181,7 +181,7 @@ No register stage is added or removed on a port path, so every latency that the 
    * - ``cfg_sel`` to ``cfg_ack``
      - 4 cycles
 
-The grade changes two units of the partition, the CCDF update and the pulse-histogram write, each inside its unit (see *Known misses at 7.5 ns*). The changes are a patch (``grade133/rtl.patch``) that the build applies after the holdoff patch to a copy of the released sources. Both add or remove registers, so the partition's netlist is proved only against the grade's own synthesis, and the released benches of both levels, run unedited on the grade's RTL and netlists, carry the proof that the function at the ports is unchanged: every bench run passes on the RTL and on both netlists of both levels in so133. The top's RTL is release 1.1's, and its netlist is proved against the synthesis of release 1.1's patched RTL.
+The grade changes two units of the partition, the CCDF update and the pulse-histogram write, each inside its unit (see *Known misses at 7.5 ns*). The changes are a patch (``grade133/rtl.patch``) that the build applies after the holdoff patch to a copy of the released sources. Both add or remove registers, so the partition's netlist is proved only against the grade's own synthesis, and the released benches of both levels, run unedited on the grade's RTL and netlists, carry the proof that the function at the ports is unchanged: every bench run passes on the RTL and on both netlists of both levels in so133 and in so09. The top's RTL is release 1.1's, and its netlist is proved against the synthesis of release 1.1's patched RTL.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -286,7 +286,7 @@ The enables need no padding at any E. The choice for each type:
 - **1P 256x32.** The read (5.3 ns) needs no E. With the write word registered (see below), ``A_DIN`` is driven from a register with a whole cycle, so E serves hold. 0.60 ns at slow removes every delay cell on the inputs, and 0.80 ns keeps 0.2 ns at slow and 0.09 ns at fast beyond that for the skew between the taps and the launching registers.
 - **1P 512x64.** The read needs 0.05 ns. 0.30 ns leaves 0.25 ns for the route into the read register, which sits behind its clock gate. Address, write and enable come from the FIFO's write decision (``write_ok`` from ``fifo_full`` and the pointer compare), which loses all of E, so more is not taken. The top's worst hold path in release 1.1 ends at the lower SRAM's address (+0.035 ns at fast, so08), and E adds 0.129 ns there.
 
-The clock-tree stage reports the offset it reached at each SRAM clock pin at slow. Flat timing shows the SRAM clock pins early at both levels (so133): at slow the top's two descriptor SRAMs are reached at 2.283 ns on average against 2.493 ns for the top's flops, and each partition's five SRAM clock pins at 2.120 to 2.576 ns against a mean of 2.809 ns for its flops (``u_channel0``). At fast the offsets shrink to about 0.08 and 0.1 ns.
+The clock-tree stage reports the offset it reached at each SRAM clock pin at slow. Flat timing shows the SRAM clock pins early at both levels (so09): at slow the top's two descriptor SRAMs are reached at 2.411 ns on average against 2.612 ns for the top's flops, and each partition's five SRAM clock pins at 2.127 to 2.583 ns against a mean of 2.815 ns for its flops (``u_channel0``). At fast the offsets shrink to about 0.08 and 0.1 ns.
 
 Budgets at 7.5 ns
 ~~~~~~~~~~~~~~~~~
@@ -320,7 +320,7 @@ The top's port budgets stay in nanoseconds, because the neighbours' delays do no
      - both
      - maximum delay 7.5, no hold check
 
-Release 1.1's latest partition input was ``scan_in[0]`` of ``u_channel1``, at its pin 3.458 ns after the clock (41.5% of 8.333 ns, so05). With the scan ports still held to 2.08 ns outside, that pin would read 46.1% of 7.5 ns against 45%. With a quarter of 7.5 ns outside it reads 43.4%. In the grade it reads 38.1% (``scan_in[0]`` of ``u_channel0``), and every one of the 792 partition pins of the four instances meets its budget in both modes (so133).
+Release 1.1's latest partition input was ``scan_in[0]`` of ``u_channel1``, at its pin 3.458 ns after the clock (41.5% of 8.333 ns, so05). With the scan ports still held to 2.08 ns outside, that pin would read 46.1% of 7.5 ns against 45%. With a quarter of 7.5 ns outside it reads 43.4%. In the grade it reads 38.3% (``scan_in[0]`` of ``u_channel1``), and every one of the 792 partition pins of the four instances meets its budget in both modes (so09; 38.1% in so133, whose top the release no longer rebuilds, run pl133).
 
 Known misses at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,6 @@ A and B are digests of every instance's orientation; all runs hold the same dige
 Change
 ------
 
-Both grade levels now run the pass in a session of its own (Makefile, ``*_SCRIPT_mirror``): ``flow/scripts_133/place.tcl`` is the released placement stage without the pass and saves ``6_place_unmirrored.odb``, and ``flow/scripts_133/mirror.tcl`` reads it, runs the pass, checks placement and saves ``6_place.odb``. Released levels keep the released stage. From the same global placement, the split gave a ``6_place.odb`` byte-identical to the clean build's, at both grade levels (partition: 8,639 mirrored, as before). The grade's databases of so133d are therefore those that commit 248f683 builds, and so09 builds them again from a clean checkout of it.
+Both grade levels now run the pass in a session of its own (Makefile, ``*_SCRIPT_mirror``): ``flow/scripts_133/place.tcl`` is the released placement stage without the pass and saves ``6_place_unmirrored.odb``, and ``flow/scripts_133/mirror.tcl`` reads it, runs the pass, checks placement and saves ``6_place.odb``. Released levels keep the released stage. From the same global placement, the split gave a ``6_place.odb`` byte-identical to the clean build's, at both grade levels (partition: 8,639 mirrored, as before). The grade's databases of so133d are therefore those that commit 248f683 builds; so09 built them again from a clean checkout of it, with the same final netlists and DEF at both grade levels (databases carry the clone's paths, so they were compared through these).
 
 Release 1.0's top runs the released stage with the pass in the placement session. Its rebuilds so06 and so08 were byte-identical, so the tie has not shown there, but it is not proven absent.
