@@ -51,4 +51,4 @@ Own scripts on the grade top, each passing:
 
 Power at 7.5 ns is 6.7% above release 1.1's at 8.333 ns. Of the top's 63.58 mW, 53.63 mW are the macros, the four partitions included, and 6.52 mW the clock. The plan had estimated about 11%.
 
-The worst sign-off paths of both levels are in ``runs/so133/worst_paths.txt``. Not run here: the hand-off views come from ``make handoff-1.2`` (manifest in ``runs/handoff_manifest_1.2.rst``), and the clean-checkout run is so133c.
+The worst sign-off paths of both levels are in ``runs/so133/worst_paths.txt``. Not run here: the hand-off views come from ``make handoff-1.2`` (``runs/handoff_manifest_1.2.rst`` now lists those of so09), and the clean-checkout runs are so133c, so133d and so09 (``so09_release_12_clean.rst``). so09 rebuilt the grade top with the placement stage of pl133, which gives another top than this run's; the release's figures are so09's.

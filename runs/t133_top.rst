@@ -63,4 +63,4 @@ The first build of the top (on the partition before its far-register fix) and th
 Repeatability
 -------------
 
-The clean-checkout build of the release commit (so133c) gave the same partition, byte for byte, and the same top up to global placement, but the top's placement stage mirrored 3,904 cells there against 3,905 in this build, and the tops differ from there on (the clean build's final DEF has 84,647 components against 84,631). Run again on the same global placement, the stage gave either count; run on the database read back, the mirroring pass gave 3,904 every time (run pl133). The grade's placement stage now runs the pass in a session of its own, and the databases that it builds are the clean build's. The figures above are of this build's top, which the release no longer rebuilds; so09 gives the release's.
+The clean-checkout build of ac72f6d (so133c) gave the same partition, byte for byte, and the same top up to global placement, but the top's placement stage mirrored 3,904 cells there against 3,905 in this build, and the tops differ from there on (the clean build's final DEF has 84,647 components against 84,631). Run again on the same global placement, the stage gave either count; run on the database read back, the mirroring pass gave 3,904 every time (run pl133). The grade's placement stage now runs the pass in a session of its own, and the databases that it builds are the clean build's. The figures above are of this build's top, which the release no longer rebuilds; so09 gives the release's.

@@ -336,3 +336,33 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      -
      - split stage's ``6_place.odb`` byte-identical to the clean build's at both grade levels
      - ``pl133_placement_repeat.rst``
+   * - so133c
+     - both grade levels
+     - make signoff RELEASE=1.2 from a clean checkout of ac72f6d: partition SIGNOFF PASS, byte-identical to so133's; the top placed differently (pl133) and failed only ``record`` (408 excepted endpoints against 376); stopped by a machine shut-down before the strict antenna deck
+     - +0.084 / +0.100
+     - 0
+     - +0.062 / +0.050
+     -
+     - clean (sign-off)
+     - 63.60 mW
+     - ``so09_release_12_clean.rst``
+   * - so133d
+     - all five
+     - make signoff from a clean checkout of 8484101: SIGNOFF PASS at every level, every own script passing on all three tops
+     - +0.084 / +0.100; flat +0.084
+     - 0
+     - +0.062 / +0.050; flat +0.050
+     -
+     - clean; strict antenna deck: no net at 200 on the grade top
+     - IR VDD 0.228%, VSS 0.250% summed (grade)
+     - ``so09_release_12_clean.rst``
+   * - so09
+     - all five
+     - make signoff from a clean checkout of 248f683 (release 1.2): final netlists and DEF equal to so133d's at all five levels; SIGNOFF PASS at every level and every own script passing on all three tops, in 207 minutes
+     - +0.084 / +0.100; flat +0.084
+     - 0
+     - +0.062 / +0.050; flat +0.050
+     -
+     - clean; strict antenna deck: no net at 200 on the grade top
+     - IR VDD 0.228%, VSS 0.250% summed (grade); 63.60 mW
+     - ``so09_release_12_clean.rst``

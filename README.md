@@ -14,7 +14,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.2 is signed off at both of its levels, with every own script passing on its top (so133); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item. The RTL, model, bench, constraints and flow are frozen as released (see below).
+Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item. The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,28 +45,29 @@ The partition's five surviving mutants and the argument for each are in the spec
 |---|---|
 | Version | 1.2, 2026-12-26: the 133 MHz speed grade (`clk` at 7.5 ns in `func`) of release 1.1 |
 | Change | Release 1.1's function, SRAMs, outlines, ports, pins and pin order, laid out again at 7.5 ns. Every port latency is release 1.1's. The partition's CCDF update adds the in-flight counts to the registered SRAM word instead of forwarding them through a register loop, and the pulse-histogram write data comes from a register (`grade133/rtl.patch`, read with `make grade-diff` against release 1.1's sources). Each SRAM clock pin is clocked early by an offset per macro type (0.50, 0.80 and 0.30 ns at slow). The top's grid reaches the upper descriptor SRAM's halo, so no Metal4 power link is needed |
-| Design commit | ac72f6d: the grade's patch, constraints (`constraints/*_133_*.sdc`), flow settings and stages (`flow/ppm_channel_133`, `flow/cygnus_ppm_133`, `flow/scripts_133`), design descriptions, sign-off configurations with the locked limits of their names, and release 1.1's outline (`grade133/`) |
-| Verdicts | `ppm_channel_133` SIGNOFF PASS (so133), `cygnus_ppm_133` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against release 1.1's top) and `equiv` against release 1.1's synthesis (so133); every own script passing on the grade top (so133). `make signoff RELEASE=1.2` from a clean checkout of ac72f6d: see so133c |
+| Design commit | 248f683: the grade's patch, constraints (`constraints/*_133_*.sdc`), flow settings and stages (`flow/ppm_channel_133`, `flow/cygnus_ppm_133`, `flow/scripts_133`), design descriptions, sign-off configurations with the locked limits of their names, and release 1.1's outline (`grade133/`). It differs from ac72f6d, which so133 signed off, only by the grade's placement stage, which runs its mirroring pass in a session of its own so that the grade top rebuilds exactly (pl133) |
+| Verdicts | `make signoff` from a clean checkout of 248f683 (so09): `ppm_channel_133` SIGNOFF PASS, `cygnus_ppm_133` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against release 1.1's top) and `equiv` against release 1.1's synthesis, every own script passing on the grade top; in the same run `ppm_channel` and `cygnus_ppm` of release 1.0 and `cygnus_ppm_eco` of release 1.1 SIGNOFF PASS, with every own script passing on both of their tops. The final netlists and DEF of all five levels equal those of the clean-checkout run so133d of 8484101. so133 passed too, on a grade top that the release no longer rebuilds (pl133) |
 | Open items | See *Open items of release 1.2* below |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.084 ns, top +0.112 ns at sign-off; flat across both levels +0.084 ns | so133 |
-| Hold | met at slow and fast | partition +0.062 ns, top +0.043 ns at sign-off; flat +0.037 ns at fast | so133 |
-| Partition budget at each instance | inputs by 45% (3.375 ns), outputs by 35% (2.625 ns) | met at all 792 pins of the four instances in both modes; latest input 38.1% (`scan_in[0]` of `u_channel0`), latest output 33.0% | so133 (flat) |
-| SRAM clock offsets | E of 0.50, 0.80 and 0.30 ns at slow | partition 0.406 to 0.465 ns (2P ports), 0.748 ns (256x32); top 0.239 and 0.282 ns | r133, t133 |
+| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.084 ns, top +0.100 ns at sign-off; flat across both levels +0.084 ns | so09 |
+| Hold | met at slow and fast | partition +0.062 ns, top +0.050 ns at sign-off; flat +0.050 ns at fast | so09 |
+| Partition budget at each instance | inputs by 45% (3.375 ns), outputs by 35% (2.625 ns) | met at all 792 pins of the four instances in both modes; latest input 38.3% (`scan_in[0]` of `u_channel1`), latest output 33.9% | so09 (flat) |
+| SRAM clock offsets | E of 0.50, 0.80 and 0.30 ns at slow | partition 0.406 to 0.465 ns (2P ports), 0.748 ns (256x32); top 0.239 and 0.282 ns | r133, so09 (clock-tree stage) |
 | Delay cells in the partition | (release 1.0: 217) | 47 (149 with E = 0) | p133, r133 |
-| Power in the workload | release 1.1: 59.6 mW at 8.333 ns | 63.58 mW (+6.7%) at 7.5 ns (partition 13.33 mW, against 12.68) | so133 |
-| Static IR drop | 3% per rail, 1.5% at each level | VDD: partition 0.090%, top 0.141%; VSS: 0.090%, 0.164% | so133 |
-| Trace latency, samples per cycle, drops | 9 cycles (release 1.1), 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so133 (workload run) |
-| Coverage | 90% of lines and branches | partition 100% and 99.0%, top 99.2% and 97.9% | so133 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 18 | so133 |
-| DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck: one net at 200.6, none over 220 | so133 |
+| Power in the workload | release 1.1: 59.6 mW at 8.333 ns | 63.60 mW (+6.7%) at 7.5 ns (partition 13.33 mW, against 12.68) | so09 |
+| Static IR drop | 3% per rail, 1.5% at each level | VDD: partition 0.090%, top 0.139%, sum 0.228%; VSS: 0.090%, 0.161%, sum 0.250% | so09 |
+| Trace latency, samples per cycle, drops | 9 cycles (release 1.1), 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so09 (workload run) |
+| Coverage | 90% of lines and branches | partition 100% and 99.0%, top 99.2% and 97.9% | so09 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 18 | so09 |
+| DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck: no net at or over 200 (so133's top had one at 200.6) | so09 |
 
 ### Open items of release 1.2
 
 - The top's mutants are at the bar (26 of 30). Of the partition's two surviving mutants in all logic, both are in the grade's new prefix trees, which act only on carries into count bits that the bench's counts in those bins never reach, and its three in control logic are the histogram clear's address bit, the CCDF readout's read request and a FIR register without reset. The top's survivors are in the fit queue (two), the histogram write word (bit 18), and the resets of a pulse-detect flag, a FIR flag and a synchronizer stage. The bench is locked, so none got a better test here.
-- The grade top is timed by its flow against the partition's budget views, which show four scan chain joints at about -0.1 ns of hold at fast; sign-off and flat timing, on the partition's own views, pass them (t133).
+- The grade top is timed by its flow against the partition's budget views, which show four scan chain joints at about -0.1 ns of hold at fast (-0.105 ns in so09's build); sign-off and flat timing, on the partition's own views, pass them (t133, so09).
+- The placement stage's mirroring pass left one register's orientation to chance when run in the placement session (pl133). The grade's stage now runs it alone on the saved database, where it gave the same result 13 times of 13; that is a measured repeat, not a proof. Released levels keep the released stage: their rebuilds in so06, so08, so133d and so09 were exact, but the same tie is not proven absent there.
 - Not checked by sign-off, as in release 1.1: metal density, the inside of the SRAMs in DRC and LVS, IR drop with the supplies ideal at the straps.
 
 ## Release 1.1
@@ -99,7 +100,7 @@ The RTL is frozen since the channel's register readout was built in three regist
 
 The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, SymbiYosys with Yices and Z3, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and which this repository neither contains nor replaces. The IHP SG13G2 kit must be under `PDK_ROOT`. Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the design off.
 
-- The test command is `scripts/test.sh`. It runs the testbenches, line and branch coverage (90% each) and the mutants through `signoff` on both levels and on the release 1.1 configuration (after `make eco-src` applies the patch to a copy), the four-state reset check, the fit-queue occupancy proof (`formal/run.sh`), the partition's flow through global placement with its gates, the early constraint checks of both levels and of the ECO top (on the patched RTL's synthesis) and the floorplan check. For release 1.2 it adds the grade's lock, design and bench checks at both levels, the grade partition's flow through global placement at 7.5 ns with its gates and floorplan check, and the early checks of both grade levels; the grade's coverage and mutants run in sign-off only, so that the command stays near 20 minutes. Release 1.1's steps took 14 minutes from a clean clone with an empty HOME. With the grade's steps, `.ci/run` in a clean clone of the release 1.2 records with an empty HOME and `CI_JOBS=4`, on a machine shared with two sign-off runs, passed all 23 steps in 28 minutes, 4.5 of them for the grade's. `.ci/run` installs what is missing and calls it.
+- The test command is `scripts/test.sh`. It runs the testbenches, line and branch coverage (90% each) and the mutants through `signoff` on both levels and on the release 1.1 configuration (after `make eco-src` applies the patch to a copy), the four-state reset check, the fit-queue occupancy proof (`formal/run.sh`), the partition's flow through global placement with its gates, the early constraint checks of both levels and of the ECO top (on the patched RTL's synthesis) and the floorplan check. For release 1.2 it adds the grade's lock, design and bench checks at both levels, the grade partition's flow through global placement at 7.5 ns with its gates and floorplan check, and the early checks of both grade levels; the grade's coverage and mutants run in sign-off only, so that the command stays near 20 minutes. Release 1.1's steps took 14 minutes from a clean clone with an empty HOME. With the grade's steps, `.ci/run` in a clean clone of the release 1.2 records with an empty HOME and `CI_JOBS=4`, on a machine shared with two sign-off runs, passed all 23 steps in 28 minutes, 4.5 of them for the grade's; with the grade's split placement stage (ee1a09a), again 23 of 23, in 30 minutes beside two sign-off runs. `.ci/run` installs what is missing and calls it.
 - `make all` takes both levels to GDS under `build/`, through the ECO stage (`make eco-ppm_channel`, `make eco-cygnus_ppm`), which reads sign-off's extraction of the routed database and repairs only what it shows. `make place-ppm_channel` and `make place-cygnus_ppm` stop after placement.
 - `make eco` builds release 1.1's top from release 1.0's final database into `build/cygnus_ppm_eco`: the patched sources and their synthesis, the new logic mapped alone (`eco/synth_logic.tcl`), the patch stage (`eco/eco_patch.tcl`), sign-off's extraction and the repair of what it shows (`eco/eco_repair.tcl`), and the flow's own final stage and stream. It took 15 minutes on 4 threads (e01).
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
@@ -108,7 +109,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 
 ## Hand-off
 
-`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and so133's extraction, and `runs/handoff_manifest_1.2.rst` lists them. The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
 
 ## Layout of the repository
 
