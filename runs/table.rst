@@ -366,3 +366,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean; strict antenna deck: no net at 200 on the grade top
      - IR VDD 0.228%, VSS 0.250% summed (grade); 63.60 mW
      - ``so09_release_12_clean.rst``
+   * - so10
+     - all five
+     - signoff --release on so09's build: SIGNOFF PASS at every level, every figure equal to so09's
+     - +0.084 / +0.100
+     - 0
+     - +0.062 / +0.050
+     -
+     - clean (sign-off)
+     - 63.60 mW
+     - ``so10_release_bars.rst``

@@ -14,7 +14,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item. The RTL, model, bench, constraints and flow are frozen as released (see below).
+Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The partition's five surviving mutants and the argument for each are in the spec
 | Version | 1.2, 2026-12-26: the 133 MHz speed grade (`clk` at 7.5 ns in `func`) of release 1.1 |
 | Change | Release 1.1's function, SRAMs, outlines, ports, pins and pin order, laid out again at 7.5 ns. Every port latency is release 1.1's. The partition's CCDF update adds the in-flight counts to the registered SRAM word instead of forwarding them through a register loop, and the pulse-histogram write data comes from a register (`grade133/rtl.patch`, read with `make grade-diff` against release 1.1's sources). Each SRAM clock pin is clocked early by an offset per macro type (0.50, 0.80 and 0.30 ns at slow). The top's grid reaches the upper descriptor SRAM's halo, so no Metal4 power link is needed |
 | Design commit | 248f683: the grade's patch, constraints (`constraints/*_133_*.sdc`), flow settings and stages (`flow/ppm_channel_133`, `flow/cygnus_ppm_133`, `flow/scripts_133`), design descriptions, sign-off configurations with the locked limits of their names, and release 1.1's outline (`grade133/`). It differs from ac72f6d, which so133 signed off, only by the grade's placement stage, which runs its mirroring pass in a session of its own so that the grade top rebuilds exactly (pl133) |
-| Verdicts | `make signoff` from a clean checkout of 248f683 (so09): `ppm_channel_133` SIGNOFF PASS, `cygnus_ppm_133` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against release 1.1's top) and `equiv` against release 1.1's synthesis, every own script passing on the grade top; in the same run `ppm_channel` and `cygnus_ppm` of release 1.0 and `cygnus_ppm_eco` of release 1.1 SIGNOFF PASS, with every own script passing on both of their tops. The final netlists and DEF of all five levels equal those of the clean-checkout run so133d of 8484101. so133 passed too, on a grade top that the release no longer rebuilds (pl133) |
+| Verdicts | `make signoff` from a clean checkout of 248f683 (so09): `ppm_channel_133` SIGNOFF PASS, `cygnus_ppm_133` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against release 1.1's top) and `equiv` against release 1.1's synthesis, every own script passing on the grade top; in the same run `ppm_channel` and `cygnus_ppm` of release 1.0 and `cygnus_ppm_eco` of release 1.1 SIGNOFF PASS, with every own script passing on both of their tops. The final netlists and DEF of all five levels equal those of the clean-checkout run so133d of 8484101. so133 passed too, on a grade top that the release no longer rebuilds (pl133). `signoff run --release` on so09's build: SIGNOFF PASS at all five levels, the same figures (so10) |
 | Open items | See *Open items of release 1.2* below |
 
 | Target | Specification | Measured | Run |
@@ -103,7 +103,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - The test command is `scripts/test.sh`. It runs the testbenches, line and branch coverage (90% each) and the mutants through `signoff` on both levels and on the release 1.1 configuration (after `make eco-src` applies the patch to a copy), the four-state reset check, the fit-queue occupancy proof (`formal/run.sh`), the partition's flow through global placement with its gates, the early constraint checks of both levels and of the ECO top (on the patched RTL's synthesis) and the floorplan check. For release 1.2 it adds the grade's lock, design and bench checks at both levels, the grade partition's flow through global placement at 7.5 ns with its gates and floorplan check, and the early checks of both grade levels; the grade's coverage and mutants run in sign-off only, so that the command stays near 20 minutes. Release 1.1's steps took 14 minutes from a clean clone with an empty HOME. With the grade's steps, `.ci/run` in a clean clone of the release 1.2 records with an empty HOME and `CI_JOBS=4`, on a machine shared with two sign-off runs, passed all 23 steps in 28 minutes, 4.5 of them for the grade's; with the grade's split placement stage (ee1a09a), again 23 of 23, in 30 minutes beside two sign-off runs; and on 9657ed3 with the default of 8 jobs, alone on the machine, 23 of 23 in 24 minutes. `.ci/run` installs what is missing and calls it.
 - `make all` takes both levels to GDS under `build/`, through the ECO stage (`make eco-ppm_channel`, `make eco-cygnus_ppm`), which reads sign-off's extraction of the routed database and repairs only what it shows. `make place-ppm_channel` and `make place-cygnus_ppm` stop after placement.
 - `make eco` builds release 1.1's top from release 1.0's final database into `build/cygnus_ppm_eco`: the patched sources and their synthesis, the new logic mapped alone (`eco/synth_logic.tcl`), the patch stage (`eco/eco_patch.tcl`), sign-off's extraction and the repair of what it shows (`eco/eco_repair.tcl`), and the flow's own final stage and stream. It took 15 minutes on 4 threads (e01).
-- `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
+- `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
 - `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
