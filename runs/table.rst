@@ -376,3 +376,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (sign-off)
      - 63.60 mW
      - ``so10_release_bars.rst``
+   * - v01
+     - all
+     - read of so09's timing views: each written with one corner loaded; fast clock-to-output 2.2 to 2.5 times below slow in every view
+     -
+     -
+     - flat +0.050 (so09)
+     -
+     -
+     -
+     - ``v01_views_per_corner.rst``
