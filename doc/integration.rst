@@ -344,6 +344,8 @@ Timing figures of the grade, from flat timing of both levels on sign-off's extra
      - top 0.20 / 0.08 ns; ``u_channel0`` 0.23 to 0.69 / 0.06 to 0.31 ns
    * - Flat setup slack at slow, hold slack at fast
      - +0.084 ns, +0.050 ns
+   * - Worst path inside each partition instance, flat (partition alone), setup at slow / hold at fast
+     - +0.0835 (+0.0835) / +0.0628 (+0.0617) ns, run v02 on so09's build
    * - Latest partition input and output against their budgets
      - 38.3% (``scan_in[0]``) against 45%, 33.9% (``cfg_rdata[22]``) against 35%
    * - Power in the workload at 7.5 ns

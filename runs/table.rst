@@ -386,3 +386,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      -
      -
      - ``v01_views_per_corner.rst``
+   * - v02
+     - all
+     - flat timing of so09's build with the paths inside each partition instance reported: same or better than the partition alone at every level and corner
+     - +0.0835 (grade, inside)
+     -
+     - +0.0628 (grade, inside)
+     -
+     -
+     -
+     - ``v02_inside_flat_vs_alone.rst``

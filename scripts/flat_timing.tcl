@@ -117,10 +117,62 @@ foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   set count [sta::endpoint_violation_count $side]
+  # With no constrained endpoint the timer gives a worst slack of about 1e30:
+  # that is no pass.
+  if {$worst > 1e3} {
+    verdict 0 $check "no timed endpoint"
+    continue
+  }
   verdict [expr {$worst >= 0}] $check [format "WNS %.3f ns, TNS %.3f ns, %d failing endpoints" $worst $total $count]
   puts $report "$check WNS $worst TNS $total failing $count"
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap} -digits 3 >> $::env(FLAT_REPORT).paths
   report_checks -path_delay $side -fields {slew cap} -digits 3 >> $excerpt
+}
+
+# INSIDE THE PARTITIONS
+# The worst path that starts and ends inside each instance: from its
+# registers' and SRAMs' clock pins to their data, reset and SRAM input pins.
+# Flat timing can read such a path otherwise than the partition's own
+# sign-off, which times the partition alone; the figure is reported beside
+# it, and a session that finds no such path fails.
+foreach instance $partitions {
+  set from {}
+  set to {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $instance/* [get_full_name $pin]]} { lappend from $pin }
+  }
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    if {[string match $instance/* [get_full_name $pin]]} { lappend to $pin }
+  }
+  foreach cell [get_cells $instance/*] {
+    if {![string match RM_* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[string match *_CLK [get_property $pin lib_pin_name]]} {
+        lappend from $pin
+      } else {
+        lappend to $pin
+      }
+    }
+  }
+  foreach {check side} {setup max hold min} {
+    if {$check ni $checks} continue
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      verdict 0 "inside $instance $check" [format "no timed path from %d clock pins to %d endpoints inside" [llength $from] [llength $to]]
+      continue
+    }
+    set start [string range [get_full_name [get_property $worst startpoint]] [string length $instance/] end]
+    set end [string range [get_full_name [get_property $worst endpoint]] [string length $instance/] end]
+    set slack [get_property $worst slack]
+    puts [format "FLAT inside %s %s %s: worst %.4f ns from %s to %s (%d clock pins, %d endpoints)" \
+      $instance $check $label $slack $start $end [llength $from] [llength $to]]
+    puts $report [format "inside %s %s %.4f %s %s" $instance $check $slack $start $end]
+  }
 }
 
 # CLOCK ARRIVAL BY LEVEL

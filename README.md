@@ -14,7 +14,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). The RTL, model, bench, constraints and flow are frozen as released (see below).
+Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
