@@ -100,7 +100,7 @@ The RTL is frozen since the channel's register readout was built in three regist
 
 The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, SymbiYosys with Yices and Z3, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and which this repository neither contains nor replaces. The IHP SG13G2 kit must be under `PDK_ROOT`. Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the design off.
 
-- The test command is `scripts/test.sh`. It runs the testbenches, line and branch coverage (90% each) and the mutants through `signoff` on both levels and on the release 1.1 configuration (after `make eco-src` applies the patch to a copy), the four-state reset check, the fit-queue occupancy proof (`formal/run.sh`), the partition's flow through global placement with its gates, the early constraint checks of both levels and of the ECO top (on the patched RTL's synthesis) and the floorplan check. For release 1.2 it adds the grade's lock, design and bench checks at both levels, the grade partition's flow through global placement at 7.5 ns with its gates and floorplan check, and the early checks of both grade levels; the grade's coverage and mutants run in sign-off only, so that the command stays near 20 minutes. Release 1.1's steps took 14 minutes from a clean clone with an empty HOME. With the grade's steps, `.ci/run` in a clean clone of the release 1.2 records with an empty HOME and `CI_JOBS=4`, on a machine shared with two sign-off runs, passed all 23 steps in 28 minutes, 4.5 of them for the grade's; with the grade's split placement stage (ee1a09a), again 23 of 23, in 30 minutes beside two sign-off runs; on 9657ed3 with the default of 8 jobs, alone on the machine, 23 of 23 in 24 minutes; and on d56b63d, the same way, 23 of 23 in 21 minutes. `.ci/run` installs what is missing and calls it.
+- The test command is `scripts/test.sh`. It runs the testbenches, line and branch coverage (90% each) and the mutants through `signoff` on both levels and on the release 1.1 configuration (after `make eco-src` applies the patch to a copy), the four-state reset check, the fit-queue occupancy proof (`formal/run.sh`), the partition's flow through global placement with its gates, the early constraint checks of both levels and of the ECO top (on the patched RTL's synthesis) and the floorplan check. For release 1.2 it adds the grade's lock, design and bench checks at both levels, the grade partition's flow through global placement at 7.5 ns with its gates and floorplan check, and the early checks of both grade levels; the grade's coverage and mutants run in sign-off only, so that the command stays near 20 minutes. Release 1.1's steps took 14 minutes from a clean clone with an empty HOME. With the grade's steps, `.ci/run` in a clean clone of the release 1.2 records with an empty HOME and `CI_JOBS=4`, on a machine shared with two sign-off runs, passed all 23 steps in 28 minutes, 4.5 of them for the grade's; with the grade's split placement stage (ee1a09a), again 23 of 23, in 30 minutes beside two sign-off runs; on 9657ed3 with the default of 8 jobs, alone on the machine, 23 of 23 in 24 minutes; on d56b63d, the same way, 23 of 23 in 21 minutes; and on 0c6b6cf, the same way, 23 of 23 in 24 minutes. `.ci/run` installs what is missing and calls it.
 - `make all` takes both levels to GDS under `build/`, through the ECO stage (`make eco-ppm_channel`, `make eco-cygnus_ppm`), which reads sign-off's extraction of the routed database and repairs only what it shows. `make place-ppm_channel` and `make place-cygnus_ppm` stop after placement.
 - `make eco` builds release 1.1's top from release 1.0's final database into `build/cygnus_ppm_eco`: the patched sources and their synthesis, the new logic mapped alone (`eco/synth_logic.tcl`), the patch stage (`eco/eco_patch.tcl`), sign-off's extraction and the repair of what it shows (`eco/eco_repair.tcl`), and the flow's own final stage and stream. It took 15 minutes on 4 threads (e01).
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
