@@ -42,6 +42,29 @@ cygnus_ppm_133_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 cygnus_ppm_133_SCRIPT_cts = flow/scripts_133/cts.tcl
 cygnus_ppm_133_SCRIPT_eco = flow/scripts_133/eco.tcl
 
+# Release 1.3, the 133 MHz grade at lower power: release 1.2's sources with
+# its own clock gates and SRAM read enables (LOWPOWER below), release 1.2's
+# synthesis and placement settings, and from the clock tree on a flow of its
+# own.
+ppm_channel_133lp_DIR ?= build/ppm_channel_133lp
+ppm_channel_133lp_SDC ?= constraints/ppm_channel_133lp_func.sdc
+ppm_channel_133lp_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ppm_channel_133lp.json"))["files"]))')
+ppm_channel_133lp_CONSTRAINTS = $(ppm_channel_133lp_SDC) $(wildcard constraints/ppm_channel_budget.tcl) $(wildcard /opt/signoff/sdc.tcl)
+ppm_channel_133lp_SCRIPT_place  = flow/scripts_133/place.tcl
+ppm_channel_133lp_SCRIPT_mirror = flow/scripts_133/mirror.tcl
+ppm_channel_133lp_SCRIPT_cts = flow/scripts_133lp/cts.tcl
+ppm_channel_133lp_SCRIPT_eco = flow/scripts_133lp/eco.tcl
+
+cygnus_ppm_133lp_DIR ?= build/cygnus_ppm_133lp
+cygnus_ppm_133lp_SDC ?= constraints/cygnus_ppm_133lp_func.sdc
+cygnus_ppm_133lp_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm_133lp.json"))["files"]))')
+cygnus_ppm_133lp_CONSTRAINTS = $(cygnus_ppm_133lp_SDC) $(wildcard /opt/signoff/sdc.tcl)
+cygnus_ppm_133lp_SCRIPT_pdn = flow/scripts_133/pdn.tcl
+cygnus_ppm_133lp_SCRIPT_place  = flow/scripts_133/place.tcl
+cygnus_ppm_133lp_SCRIPT_mirror = flow/scripts_133/mirror.tcl
+cygnus_ppm_133lp_SCRIPT_cts = flow/scripts_133lp/cts.tcl
+cygnus_ppm_133lp_SCRIPT_eco = flow/scripts_133lp/eco.tcl
+
 # The top is floorplanned from the routed partition's abstract. CI can write
 # it from the placed partition instead (ABSTRACT_STAGE=6_place), which is
 # quicker and good enough for the early checks.
@@ -246,6 +269,8 @@ $(eval $(call LEVEL_RULES,ppm_channel,ppm_channel,))
 $(eval $(call LEVEL_RULES,cygnus_ppm,cygnus_ppm,ppm_channel))
 $(eval $(call LEVEL_RULES,ppm_channel_133,ppm_channel,))
 $(eval $(call LEVEL_RULES,cygnus_ppm_133,cygnus_ppm,ppm_channel_133))
+$(eval $(call LEVEL_RULES,ppm_channel_133lp,ppm_channel,))
+$(eval $(call LEVEL_RULES,cygnus_ppm_133lp,cygnus_ppm,ppm_channel_133lp))
 
 # PARTITION ABSTRACT
 # One session for each corner, so that no view takes another corner's delays.
@@ -278,6 +303,7 @@ endef
 
 $(eval $(call ABSTRACT_RULES,ppm_channel,cygnus_ppm))
 $(eval $(call ABSTRACT_RULES,ppm_channel_133,cygnus_ppm_133))
+$(eval $(call ABSTRACT_RULES,ppm_channel_133lp,cygnus_ppm_133lp))
 
 # PARTITION ANTENNA VIEW
 # The partition's abstract with the antenna areas of each signal pin, from the
@@ -407,6 +433,31 @@ $(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/src.sha
 
 $(ppm_channel_133_DIR)/stamps/synth.sha $(cygnus_ppm_133_DIR)/stamps/synth.sha: $(GRADE_SRC)/applied
 
+# RELEASE 1.3 SOURCES
+# Release 1.2's sources with the clock gates and SRAM read enables of
+# release 1.3, a patch applied to a copy of the grade's sources.
+LOWPOWER_DIR   = build/grade133lp
+LOWPOWER_SRC   = $(LOWPOWER_DIR)/src
+LOWPOWER_PATCH = grade133lp/rtl.patch
+
+$(LOWPOWER_DIR)/stamps/src.sha: FORCE
+	$(call write_stamp,$@,$(ECO_PATCH) $(GRADE_PATCH) $(LOWPOWER_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv)),/dev/null,)
+
+$(LOWPOWER_SRC)/applied: $(LOWPOWER_DIR)/stamps/src.sha $(GRADE_SRC)/applied
+	rm -rf $(LOWPOWER_SRC)
+	mkdir -p $(LOWPOWER_SRC)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/model $(LOWPOWER_SRC)/
+	patch -p1 -s -d $(LOWPOWER_SRC) < $(LOWPOWER_PATCH)
+	touch $@
+
+$(ppm_channel_133lp_DIR)/stamps/synth.sha $(cygnus_ppm_133lp_DIR)/stamps/synth.sha: $(LOWPOWER_SRC)/applied
+
+# Release 1.3's diff against release 1.2's sources, for review
+.PHONY: lowpower-src lowpower-diff
+lowpower-src: $(LOWPOWER_SRC)/applied
+lowpower-diff: $(GRADE_SRC)/applied $(LOWPOWER_SRC)/applied
+	diff -ru $(GRADE_SRC)/rtl $(LOWPOWER_SRC)/rtl || true
+
 # The grade's diff against release 1.1's sources, for review
 .PHONY: grade-src grade-diff
 grade-src: $(GRADE_SRC)/applied
@@ -445,6 +496,17 @@ $(ANTENNA_LEF_133): $(ppm_channel_133_DIR)/final.odb $(call abstract_dir,ppm_cha
 .PHONY: abstract-antenna-ppm_channel_133
 abstract-antenna-ppm_channel_133: $(ANTENNA_LEF_133)
 
+# PARTITION ANTENNA VIEW OF RELEASE 1.3
+ANTENNA_LEF_133LP = $(ppm_channel_133lp_DIR)/abstract_antenna/ppm_channel.lef
+
+$(ANTENNA_LEF_133LP): $(ppm_channel_133lp_DIR)/final.odb $(call abstract_dir,ppm_channel_133lp)/ppm_channel.lef $(ppm_channel_133lp_LEFS) scripts/antenna_lef.tcl
+	mkdir -p $(dir $@)
+	ANTENNA_DB=$< ANTENNA_LEF=$(call abstract_dir,ppm_channel_133lp)/ppm_channel.lef ANTENNA_OUT=$@ ANTENNA_CELL_LEFS="$(ppm_channel_133lp_LEFS)" \
+	  $(OPENROAD) scripts/antenna_lef.tcl 2>&1 | tee $(ppm_channel_133lp_DIR)/logs/12_abstract_antenna.log
+
+.PHONY: abstract-antenna-ppm_channel_133lp
+abstract-antenna-ppm_channel_133lp: $(ANTENNA_LEF_133LP)
+
 # RELEASE 1.1 OUTLINE
 # The grade top's [frozen] start: release 1.1's die, core, rows, macros and
 # pins, written from its final database into a committed DEF (make
@@ -459,20 +521,33 @@ $(GRADE_OUTLINE_DB): $(GRADE_OUTLINE) scripts/outline_odb.tcl $(cygnus_ppm_133_L
 	mkdir -p $(dir $@)
 	OUTLINE_DEF=$(GRADE_OUTLINE) OUTLINE_LEFS="$(cygnus_ppm_133_LEFS)" OUTLINE_DB=$@ $(OPENROAD) scripts/outline_odb.tcl
 
+# Release 1.3 reads the same outline with its own partition's abstract.
+LOWPOWER_OUTLINE_DB = $(GRADE_DIR)/cygnus_ppm_11_outline_133lp.odb
+$(LOWPOWER_OUTLINE_DB): $(GRADE_OUTLINE) scripts/outline_odb.tcl $(cygnus_ppm_133lp_LEFS)
+	mkdir -p $(dir $@)
+	OUTLINE_DEF=$(GRADE_OUTLINE) OUTLINE_LEFS="$(cygnus_ppm_133lp_LEFS)" OUTLINE_DB=$@ $(OPENROAD) scripts/outline_odb.tcl
+
 # GRADE BUILD
 .PHONY: grade
 grade: grade-reference-synth $(GRADE_OUTLINE_DB) place-ppm_channel_133 gds-ppm_channel_133 abstract-ppm_channel_133 \
   abstract-antenna-ppm_channel_133 place-cygnus_ppm_133 gds-cygnus_ppm_133
 
+# RELEASE 1.3 BUILD
+.PHONY: lowpower
+lowpower: lowpower-src $(LOWPOWER_OUTLINE_DB) place-ppm_channel_133lp gds-ppm_channel_133lp abstract-ppm_channel_133lp \
+  abstract-antenna-ppm_channel_133lp place-cygnus_ppm_133lp gds-cygnus_ppm_133lp
+
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
 # database: unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies.
-.PHONY: ci-place ci-place-133
+.PHONY: ci-place ci-place-133 ci-place-133lp
 ci-place: $(ppm_channel_DIR)/5_gpl.odb
 	$(ppm_channel_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/ci_gates.log
 ci-place-133: $(ppm_channel_133_DIR)/5_gpl.odb
 	$(ppm_channel_133_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133_DIR)/logs/ci_gates.log
+ci-place-133lp: $(ppm_channel_133lp_DIR)/5_gpl.odb
+	$(ppm_channel_133lp_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133lp_DIR)/logs/ci_gates.log
 
 .PHONY: all
 all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds-cygnus_ppm
@@ -492,17 +567,19 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 FLAT_EXCERPTS ?=
 RELEASE ?= all
-.PHONY: signoff signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
 ifeq ($(RELEASE),all)
 signoff:
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-1.1 signoff-1.2
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3
 else ifeq ($(RELEASE),1.1)
 signoff: signoff-1.1
 else ifeq ($(RELEASE),1.2)
 signoff: signoff-1.2
+else ifeq ($(RELEASE),1.3)
+signoff: signoff-1.3
 else
 signoff:
-	@echo "RELEASE must be 1.1, 1.2 or all, not $(RELEASE)"; exit 1
+	@echo "RELEASE must be 1.1, 1.2, 1.3 or all, not $(RELEASE)"; exit 1
 endif
 
 signoff-1.1: all eco
@@ -558,6 +635,39 @@ signoff-1.2: grade
 	echo "signoff 1.2: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
+# Release 1.3: both levels at lower power, then the project's own checks on
+# its top, and the clock-slew check on both levels.
+# The bound at slow and fast is the SDCs' clock-path slew bound, derived by
+# scripts/clock_slew_bound.py; at typical it is sign-off's limit.
+CLOCK_SLEW_BOUNDS = --bound-slow 0.165 --bound-typ 0.150 --bound-fast 0.165
+signoff-1.3: lowpower
+	@failed=0; \
+	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	run signoff run signoff/ppm_channel_133lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel_133lp; \
+	run signoff run signoff/cygnus_ppm_133lp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm_133lp; \
+	run env XPROP_DESIGN=designs/cygnus_ppm_133lp.json XPROP_BENCH=$(LOWPOWER_SRC)/tb/cygnus_ppm_xprop_tb.v \
+	  XPROP_DIR=build/xprop_133lp scripts/run_xprop.sh; \
+	run env SCAN_DIR=build/checks/scan_133lp scripts/scan_shift.sh $(ppm_channel_133lp_DIR)/final.odb $(cygnus_ppm_133lp_DIR)/final.odb; \
+	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) --partition ppm_channel_133lp --top cygnus_ppm_133lp \
+	  --func-sdc $(cygnus_ppm_133lp_SDC) --shift-sdc constraints/cygnus_ppm_133lp_shift.sdc --out build/checks/flat_133lp \
+	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_133lp); \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel_133lp/report.json --partition-name ppm_channel_133lp \
+	  --top $(SIGNOFF_OUT)/cygnus_ppm_133lp/report.json --top-name cygnus_ppm_133lp; \
+	run env FLOORPLAN_DB=$(ppm_channel_133lp_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133lp_SETTINGS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run env FLOORPLAN_DB=$(cygnus_ppm_133lp_DIR)/final.odb FLOORPLAN_SETTINGS=$(cygnus_ppm_133lp_SETTINGS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run scripts/check_tm2_spacing.py $(cygnus_ppm_133lp_DIR)/final.gds; \
+	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_133lp scripts/antenna_strict.sh $(cygnus_ppm_133lp_DIR)/final.gds cygnus_ppm; \
+	run scripts/check_clock_slew.sh --odb $(ppm_channel_133lp_DIR)/final.odb --spef-dir $(SIGNOFF_OUT)/ppm_channel_133lp/parasitics \
+	  --sdc-func $(ppm_channel_133lp_SDC) --sdc-shift constraints/ppm_channel_133lp_shift.sdc $(CLOCK_SLEW_BOUNDS) --threads $(THREADS) \
+	  --out build/checks/clock_slew_ppm_channel_133lp; \
+	run scripts/check_clock_slew.sh --odb $(cygnus_ppm_133lp_DIR)/final.odb --spef-dir $(SIGNOFF_OUT)/cygnus_ppm_133lp/parasitics \
+	  --sdc-func $(cygnus_ppm_133lp_SDC) --sdc-shift constraints/cygnus_ppm_133lp_shift.sdc $(CLOCK_SLEW_BOUNDS) --views $(call abstract_dir,ppm_channel_133lp) \
+	  --threads $(THREADS) --out build/checks/clock_slew_cygnus_ppm_133lp; \
+	echo "signoff 1.3: $$failed step(s) failed"; \
+	test $$failed -eq 0
+
 # HANDOFF
 # Views of both levels for chip integration, from the final databases as they
 # stand and from sign-off's extraction of them. No layout is built here, so
@@ -599,7 +709,7 @@ $(eval $(call HANDOFF_RULES,ppm_channel))
 $(eval $(call HANDOFF_RULES,cygnus_ppm))
 
 .PHONY: handoff handoff-1.1
-handoff: handoff-1.1 handoff-1.2
+handoff: handoff-1.1 handoff-1.2 handoff-1.3
 handoff-1.1: $(call handoff_views,ppm_channel) $(call handoff_views,cygnus_ppm)
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@stat -c '%12s  %n' $^
@@ -638,6 +748,41 @@ handoff-1.2: $(call handoff_133_views,ppm_channel) $(call handoff_133_views,cygn
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@stat -c '%12s  %n' $^
 
+# Release 1.3 hands off the low-power levels, under the modules' names, in
+# a folder of its own.
+HANDOFF_13_DIR = build/handoff_1.3
+handoff_13_views = $(addprefix $(HANDOFF_13_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF_13_PARTITION = $(foreach corner,slow typ fast,$(HANDOFF_13_DIR)/ppm_channel/ppm_channel_$(corner).lib) \
+  $(HANDOFF_13_DIR)/ppm_channel/ppm_channel.lef
+
+# $(1) module, $(2) the release's level
+define HANDOFF_13_RULES
+$(1)_HANDOFF_13_INPUTS = $$($(2)_DIR)/final.odb $$($(2)_DIR)/final.gds $$($(2)_CONSTRAINTS) \
+  constraints/$(2)_shift.sdc $$(wildcard $$(SIGNOFF_OUT)/$(2)/report.json) \
+  signoff/$(2).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
+
+$$(HANDOFF_13_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_13_PARTITION)) FORCE
+	@for file in $$($(1)_HANDOFF_13_INPUTS); do \
+	  test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_HANDOFF_13_INPUTS),$$($(2)_SETTINGS),VIEWS PLACEMENT REPAIR)
+
+$$(call handoff_13_views,$(1)) &: $$(HANDOFF_13_DIR)/stamps/$(1).sha
+	THREADS=$$(THREADS) LEVEL_DIR=$$($(2)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_13_DIR) \
+	  SIGNOFF_NAME=$(2) HANDOFF_LEVEL_SETTINGS=$$($(2)_SETTINGS) HANDOFF_FUNC_SDC=$$($(2)_SDC) \
+	  HANDOFF_SHIFT_SDC=constraints/$(2)_shift.sdc \
+	  HANDOFF_SOURCES="flow/scripts_133 flow/scripts_133lp grade133 designs/$(2).json" \
+	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_13_DIR)/logs/$(1).log
+endef
+
+$(eval $(call HANDOFF_13_RULES,ppm_channel,ppm_channel_133lp))
+$(eval $(call HANDOFF_13_RULES,cygnus_ppm,cygnus_ppm_133lp))
+
+.PHONY: handoff-1.3
+handoff-1.3: $(call handoff_13_views,ppm_channel) $(call handoff_13_views,cygnus_ppm)
+	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@stat -c '%12s  %n' $^
+
 # MANIFEST AND PIN PLAN
 # make handoff-manifest HANDOFF_RUN=NAME records the views of the named run.
 HANDOFF_RUN ?=
@@ -646,6 +791,7 @@ handoff-manifest: handoff
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff-manifest: name the run, HANDOFF_RUN=NAME"; exit 1; }
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest.rst $(HANDOFF_DIR)
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.2.rst $(HANDOFF_133_DIR)
+	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.3.rst $(HANDOFF_13_DIR)
 
 pin-plan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/pin_plan.tcl

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/flat_timing.sh [--signoff DIR] [--partition NAME] [--top NAME] [--func-sdc FILE] [--out DIR] [--excerpts DIR]
+# Usage: scripts/flat_timing.sh [--signoff DIR] [--partition NAME] [--top NAME] [--func-sdc FILE] [--shift-sdc FILE] [--out DIR] [--excerpts DIR]
 #        scripts/flat_timing.sh --estimate PARTITION_DB TOP_DB [--out DIR] [--excerpts DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -8,6 +8,7 @@ signoff_dir=build/signoff
 partition_name=ppm_channel
 top_name=cygnus_ppm
 func_sdc=constraints/cygnus_ppm_func.sdc
+shift_sdc=constraints/cygnus_ppm_shift.sdc
 out=build/checks/flat
 excerpts=""
 estimate=0
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --partition) partition_name=${2:?}; shift 2 ;;
     --top) top_name=${2:?}; shift 2 ;;
     --func-sdc) func_sdc=${2:?}; shift 2 ;;
+    --shift-sdc) shift_sdc=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
     --excerpts) excerpts=${2:?}; shift 2 ;;
     --estimate) estimate=1; partition_db=${2:-}; top_db=${3:-}; shift 3 || stop "--estimate takes two databases" ;;
@@ -105,7 +107,7 @@ for mode in func shift; do
     checks="setup hold"
     [ $corner = fast ] && checks=hold
     log=$out/${mode}_$corner.log
-    sdc=constraints/cygnus_ppm_$mode.sdc
+    sdc=$shift_sdc
     [ $mode = func ] && sdc=$func_sdc
     [ -s "$sdc" ] || stop "no SDC $sdc"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CHECKS=$checks FLAT_PARASITICS="$parasitics" FLAT_TREE=$tree \

@@ -11,6 +11,7 @@ threads=${THREADS:-4}
 # A speed grade names its own settings, func SDC and sources.
 settings=${HANDOFF_LEVEL_SETTINGS:-flow/$level/settings.tcl}
 func_sdc=${HANDOFF_FUNC_SDC:-constraints/${level}_func.sdc}
+shift_sdc=${HANDOFF_SHIFT_SDC:-constraints/${level}_shift.sdc}
 [ -s "$settings" ] || { echo "HANDOFF FAIL $level: no settings $settings"; exit 1; }
 [ -s "$func_sdc" ] || { echo "HANDOFF FAIL $level: no SDC $func_sdc"; exit 1; }
 out=$handoff_dir/$level
@@ -114,7 +115,7 @@ for corner in slow typ fast; do
   session liberty_$corner HANDOFF_VIEW=liberty HANDOFF_CORNER=$corner HANDOFF_SDC=$func_sdc
 done
 session sdc_func HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_SDC=$func_sdc
-session sdc_shift HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/${level}_shift.sdc
+session sdc_shift HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=$shift_sdc
 
 # COPIES
 cp "$gds" "$out/$level.gds"

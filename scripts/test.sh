@@ -5,6 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 JOBS="${CI_JOBS:-8}"
+GRADE_JOBS="${CI_GRADE_JOBS:-4}"
 PARTITION_DIR="${ppm_channel_DIR:-build/ppm_channel}"
 TOP_DIR="${cygnus_ppm_DIR:-build/cygnus_ppm}"
 OUT=build/ci
@@ -30,6 +31,65 @@ step() {
   fi
   grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' "$log" | tail -n 20 || true
 }
+
+# GRADES
+# The speed grade and its low-power release run beside the released levels,
+# in a group of their own with its own threads, which keeps this command near
+# 20 minutes. Their steps touch only their own build folders.
+grade_steps() {
+  # Release 1.2: the grade's sources and its configurations' lock, design and
+  # bench, then the grade partition's flow through global placement at 7.5 ns
+  # and the early checks of both grade levels. The grade's coverage and mutants
+  # run in sign-off only, which keeps this command near 20 minutes.
+  GRADE_PARTITION_DIR="${ppm_channel_133_DIR:-build/ppm_channel_133}"
+  GRADE_TOP_DIR="${cygnus_ppm_133_DIR:-build/cygnus_ppm_133}"
+  step grade_src make grade-src
+  step signoff_ppm_channel_133 \
+    signoff run signoff/ppm_channel_133.toml -j "$GRADE_JOBS" --only lock,design,bench --out "$OUT/ppm_channel_133"
+  step signoff_cygnus_ppm_133 \
+    signoff run signoff/cygnus_ppm_133.toml -j "$GRADE_JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133"
+  step ci_place_133 make ci-place-133 THREADS="$GRADE_JOBS"
+  step abstract_ppm_channel_133 make abstract-ppm_channel_133 THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step synth_cygnus_ppm_133 make synth-cygnus_ppm_133 THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step early_ppm_channel_133 \
+    signoff run signoff/ppm_channel_133.toml -j "$GRADE_JOBS" --early "$GRADE_PARTITION_DIR/5_gpl.odb" --out "$OUT/ppm_channel_133.early"
+  step early_cygnus_ppm_133 \
+    signoff run signoff/cygnus_ppm_133.toml -j "$GRADE_JOBS" -D channel_views="$GRADE_PARTITION_DIR/abstract" \
+      --early "$GRADE_TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm_133.early"
+  step floorplan_ppm_channel_133 \
+    env FLOORPLAN_DB="$GRADE_PARTITION_DIR/5_gpl.odb" FLOORPLAN_SETTINGS=flow/ppm_channel_133/settings.tcl \
+      openroad -no_init -no_splash -threads "$GRADE_JOBS" -exit scripts/check_floorplan.tcl
+
+
+  # Release 1.3: release 1.2's sources with the low-power patch, and the same
+  # checks on its two levels.
+  LOWPOWER_PARTITION_DIR="${ppm_channel_133lp_DIR:-build/ppm_channel_133lp}"
+  LOWPOWER_TOP_DIR="${cygnus_ppm_133lp_DIR:-build/cygnus_ppm_133lp}"
+  step lowpower_src make lowpower-src
+  step signoff_ppm_channel_133lp \
+    signoff run signoff/ppm_channel_133lp.toml -j "$GRADE_JOBS" --only lock,design,bench --out "$OUT/ppm_channel_133lp"
+  step signoff_cygnus_ppm_133lp \
+    signoff run signoff/cygnus_ppm_133lp.toml -j "$GRADE_JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133lp"
+  step ci_place_133lp make ci-place-133lp THREADS="$GRADE_JOBS"
+  step abstract_ppm_channel_133lp make abstract-ppm_channel_133lp THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step synth_cygnus_ppm_133lp make synth-cygnus_ppm_133lp THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step early_ppm_channel_133lp \
+    signoff run signoff/ppm_channel_133lp.toml -j "$GRADE_JOBS" --early "$LOWPOWER_PARTITION_DIR/5_gpl.odb" \
+      --out "$OUT/ppm_channel_133lp.early"
+  step early_cygnus_ppm_133lp \
+    signoff run signoff/cygnus_ppm_133lp.toml -j "$GRADE_JOBS" -D channel_views="$LOWPOWER_PARTITION_DIR/abstract" \
+      --early "$LOWPOWER_TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm_133lp.early"
+  step floorplan_ppm_channel_133lp \
+    env FLOORPLAN_DB="$LOWPOWER_PARTITION_DIR/5_gpl.odb" FLOORPLAN_SETTINGS=flow/ppm_channel_133lp/settings.tcl \
+      openroad -no_init -no_splash -threads "$GRADE_JOBS" -exit scripts/check_floorplan.tcl
+}
+(
+  passed=0
+  failed=0
+  grade_steps
+  echo "$passed $failed" > "$OUT/grades.count"
+) > "$OUT/grades.log" 2>&1 &
+grades=$!
 
 step signoff_ppm_channel \
   signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/ppm_channel"
@@ -61,28 +121,16 @@ step early_cygnus_ppm_eco \
 step floorplan_ppm_channel \
   env FLOORPLAN_DB="$PARTITION_DIR/5_gpl.odb" openroad -no_init -no_splash -threads "$JOBS" -exit scripts/check_floorplan.tcl
 
-# Release 1.2: the grade's sources and its configurations' lock, design and
-# bench, then the grade partition's flow through global placement at 7.5 ns
-# and the early checks of both grade levels. The grade's coverage and mutants
-# run in sign-off only, which keeps this command near 20 minutes.
-GRADE_PARTITION_DIR="${ppm_channel_133_DIR:-build/ppm_channel_133}"
-GRADE_TOP_DIR="${cygnus_ppm_133_DIR:-build/cygnus_ppm_133}"
-step grade_src make grade-src
-step signoff_ppm_channel_133 \
-  signoff run signoff/ppm_channel_133.toml -j "$JOBS" --only lock,design,bench --out "$OUT/ppm_channel_133"
-step signoff_cygnus_ppm_133 \
-  signoff run signoff/cygnus_ppm_133.toml -j "$JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133"
-step ci_place_133 make ci-place-133 THREADS="$JOBS"
-step abstract_ppm_channel_133 make abstract-ppm_channel_133 THREADS="$JOBS" ABSTRACT_STAGE=6_place
-step synth_cygnus_ppm_133 make synth-cygnus_ppm_133 THREADS="$JOBS" ABSTRACT_STAGE=6_place
-step early_ppm_channel_133 \
-  signoff run signoff/ppm_channel_133.toml -j "$JOBS" --early "$GRADE_PARTITION_DIR/5_gpl.odb" --out "$OUT/ppm_channel_133.early"
-step early_cygnus_ppm_133 \
-  signoff run signoff/cygnus_ppm_133.toml -j "$JOBS" -D channel_views="$GRADE_PARTITION_DIR/abstract" \
-    --early "$GRADE_TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm_133.early"
-step floorplan_ppm_channel_133 \
-  env FLOORPLAN_DB="$GRADE_PARTITION_DIR/5_gpl.odb" FLOORPLAN_SETTINGS=flow/ppm_channel_133/settings.tcl \
-    openroad -no_init -no_splash -threads "$JOBS" -exit scripts/check_floorplan.tcl
+wait $grades
+cat "$OUT/grades.log"
+if [ -s "$OUT/grades.count" ]; then
+  read grade_passed grade_failed < "$OUT/grades.count"
+  passed=$((passed + grade_passed))
+  failed=$((failed + grade_failed))
+else
+  echo "FAIL  grades: the group ended without its count"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
