@@ -771,7 +771,7 @@ $$(call handoff_13_views,$(1)) &: $$(HANDOFF_13_DIR)/stamps/$(1).sha
 	THREADS=$$(THREADS) LEVEL_DIR=$$($(2)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_13_DIR) \
 	  SIGNOFF_NAME=$(2) HANDOFF_LEVEL_SETTINGS=$$($(2)_SETTINGS) HANDOFF_FUNC_SDC=$$($(2)_SDC) \
 	  HANDOFF_SHIFT_SDC=constraints/$(2)_shift.sdc \
-	  HANDOFF_SOURCES="flow/scripts_133 flow/scripts_133lp grade133 designs/$(2).json" \
+	  HANDOFF_SOURCES="flow/scripts_133 flow/scripts_133lp grade133 grade133lp designs/$(2).json" \
 	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_13_DIR)/logs/$(1).log
 endef
 

@@ -227,3 +227,61 @@ Rows F1 to F4 are the reading of release 1.2, the 133 MHz grade, before it was b
      - The grade's scan ports in ``func`` get a quarter of 7.5 ns (1.875 ns), which gives 43.4%.
      - Flat timing of the grade, budget lines of both modes: ``scan_in[0]`` at 38.3% at worst, all 792 pins met (so09; 38.1% in so133)
      - closed
+
+Release 1.3
+-----------
+
+Rows P1 to P4 are the reading of release 1.3, the power recovery of the 133 MHz grade, before it was built; rows K1, K2 and K4 are findings from reading release 1.2's records. K3 (the top's mutants at the bar, with the bench locked) and K5 (the placement mirroring pass, repeated 13 times but not proven) stay open as release 1.2's open items. A row closes when the run or test in its last column has run on release 1.3 and shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The leaf-sizing rule cited a clock-path slew limit at slow that no SDC set, so the smallest leaf that meets 150 ps at typical is a ``buf_1`` (147 ps at 34 fF). At slow that gives about 0.23 ns of slew against 0.036 ns in release 1.2, which adds about 0.088 ns of clock-to-output. ``cfg_rdata[22]`` of ``u_channel2`` reaches its pin at 33.9% of 7.5 ns (0.082 ns to spare, so09 flat), so it would read 35.1% at that instance only, which the partition's own run cannot show.
+     - high
+     - A clock-path slew bound at slow of 0.165 ns, from the smallest output margin less 20% and the registers' clock-to-output in the slow Liberty (``scripts/clock_slew_bound.py``), set in the release 1.3 SDCs and held by ``scripts/check_clock_slew.sh`` at every clock-tree pin, corner and mode on the final layout. The smallest clock buffer is ``buf_2``.
+     - ``scripts/check_clock_slew.sh`` on both levels: worst 0.156 ns at slow in the partition and 0.153 ns at the top, no pin over at any corner or mode (so11); seen to fail on release 1.2 (0.253 ns at an SRAM clock feed), on builds lp1 and lp3 (0.258 and 0.351 ns) and at a bound of 0.02 ns. Flat timing's budget lines at all four instances: latest output 30.7% (``chan_idle`` of ``u_channel2``) against 35% (so11)
+     - closed
+   * - P2
+     - Sizing to sign-off's 150 ps leaves nothing for routed extraction: 36 fF instead of 34 fF gives 155 ps on a ``buf_1`` leaf, and r133 already saw 160 ps at a clock pin after routing.
+     - medium
+     - Leaves are sized to 0.15 ns at slow on placement wires, at most 0.106 ns at typical, inside the 120 ps target with the 20% margin that the route stage keeps on data nets.
+     - Sign-off ``clocks`` of both levels, clock-pin slew at typical 94.5 ps in the partition (so11); the clock-slew script's worst at typical 0.121 ns in the partition and 0.096 ns at the top
+     - closed
+   * - P3
+     - The plan listed the FIR and the dB converter as ungated units, but they load on every valid sample, and the gating rule (enable low in most cycles) excludes them.
+     - low
+     - Taken off the list. The workload's activity puts valid at 63% of the partition bench's cycles (not 80%) and 2.2% of the top's, and gating is taken only where the enable is below 50% (``scripts/gating_candidates.py``).
+     - Power by group and unit before and after (pw01, so11): the partition's registers and clock draw 6.06 mW against 11.04 mW
+     - closed
+   * - P4
+     - A partition goal of 12.0 mW is 9.997% below 13.3326 mW, not the stated 10%.
+     - low
+     - Partition goal 11.99 mW.
+     - Sign-off's ``goals`` of ``ppm_channel_133lp``: 8.134 mW against at most 11.99 mW, and the top with its four partitions 38.09 mW against at most 57.2 mW (so11)
+     - closed
+   * - K1
+     - Every clock tree of release 1.2 is built of ``buf_16``, which draws 6.37 of the partition's 6.57 mW of clock power (pw01).
+     - high
+     - Trees sized to their load after they are built (specification, *Power recovery*).
+     - pw02 at the clock-tree stage; sign-off power of ``ppm_channel_133lp``: clock network 2.25 mW against 6.57 mW, the top's own 3.00 mW against 6.54 mW (so11)
+     - closed
+   * - K2
+     - The top's worst setup path (+0.100 ns, so09) is the descriptor SRAM read into ``u_desc_fifo.read_first[15]``, a register behind the FIFO's read clock gate whose clock arrives 0.15 ns before the SRAM's. The SRAM offsets were measured against the balanced registers, not against the registers that capture the read.
+     - medium
+     - The offset of each SRAM clock pin is measured against the earliest of the registers that its read data reaches.
+     - The clock-tree stage's offsets against the capture registers (specification, *Power recovery*); the top's worst setup path, the same read into ``u_desc_fifo.read_first``, at +0.347 ns against +0.100 ns (so11, so09)
+     - closed
+   * - K4
+     - The top's flow times against the partition's budget views, which read -0.105 ns of hold at four scan joints where sign-off on the partition's own views passes.
+     - low
+     - Recorded why they differ (specification, *Power recovery*): the budget views hold each partition pin to its budget, which the flow must meet, and their hold side puts a launch with no clock-to-output at the pin. The flow keeps them; sign-off and flat timing judge the real paths.
+     - The top's flow again reads the four scan joints about 0.12 ns short at fast, and sign-off and flat timing pass them (hold +0.042 ns flat at fast, so11)
+     - closed, the difference recorded

@@ -350,3 +350,82 @@ Timing figures of the grade, from flat timing of both levels on sign-off's extra
      - 38.3% (``scan_in[0]``) against 45%, 33.9% (``cfg_rdata[22]``) against 35%
    * - Power in the workload at 7.5 ns
      - 63.60 mW (release 1.1: 59.6 mW at 8.333 ns)
+
+Release 1.3, the 133 MHz grade at lower power
+---------------------------------------------
+
+Release 1.3 is release 1.2 laid out again at lower power. Function, SRAMs, clocks and modes, port latencies, the outline, the pins with their layers, shapes and positions, and the pin order are release 1.2's, which are release 1.1's, and release 1.3's sign-off holds the top to the same committed outline. The chip changes its timing and power views of both levels (``ppm_channel_133lp`` and ``cygnus_ppm_133lp``, handed off under the modules' names) and takes the new GDS and netlists at assembly. The LEF keeps its pins and obstructions, and its antenna figures are written from the new layout.
+
+The power falls because every clock tree is sized to its load, eight clock gates stop 282 registers whose enables are low in most cycles, and the single-port SRAMs are read-enabled only on a read. None of this shows at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW, typical, workload
+     - Release 1.2 (so09)
+     - Release 1.3 (so11)
+   * - Partition, each
+     - 13.33
+     - 8.13
+   * - Top, own cells
+     - 10.27
+     - 5.56
+   * - Top with four partitions
+     - 63.60
+     - 38.09
+
+By group, as sign-off splits them (so09, so11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Partition, 1.2
+     - Partition, 1.3
+     - Top's own, 1.2
+     - Top's own, 1.3
+   * - Clock network
+     - 6.57
+     - 2.25
+     - 6.54
+     - 3.00
+   * - Registers
+     - 4.47
+     - 3.81
+     - 3.30
+     - 2.43
+   * - Logic
+     - 1.78
+     - 1.81
+     - 0.13
+     - 0.12
+   * - SRAMs
+     - 0.52
+     - 0.27
+     - 0.30
+     - 0.01
+
+Sign-off's power run takes each SRAM's enables as independent signals. With the read enable now low in idle cycles, that model gives the SRAMs far less than their real share: from the kit's figures and the workload's enables (``scripts/gating_candidates.py``), the read-enable change saves about 0.04 mW for each pulse-histogram SRAM and 0.05 mW for each descriptor SRAM, not the 0.24 and 0.15 mW that the model shows. Both levels meet their goals by a wide margin either way.
+
+Timing at 7.5 ns is unchanged for the chip: the port budgets, the partition budgets and the hold figures are release 1.2's. Inside, the clock trees are slower, so insertion delays are longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (so09)
+     - Release 1.3 (so11)
+   * - Mean ``clk`` insertion to the top's registers, slow / fast
+     - 2.612 / 1.119 ns
+     - 3.033 / 1.251 ns
+   * - Partition registers after the top's (means), fast
+     - 0.116 to 0.177 ns
+     - 0.096 to 0.152 ns
+   * - Flat setup slack at slow, hold slack at fast
+     - +0.084 ns, +0.050 ns
+     - +0.189 ns, +0.042 ns
+   * - Latest partition input and output against their budgets
+     - 38.3% against 45%, 33.9% against 35%
+     - 38.9% (``scan_in[0]``) against 45%, 30.7% (``chan_idle``) against 35%
+
+Every clock-tree pin of both levels is held to 0.165 ns of slew at slow, and the SDCs handed off carry that bound as ``set_max_transition -clock_path``. A chip flow that times the partitions from their views needs nothing new for it.

@@ -362,6 +362,160 @@ The two candidate fixes at the top are made only if a placed report of the grade
 
 **Pulse histograms.** Each read-modify-write reads in one step, registers the data at the SRAM pins in the next, registers the incremented word in the one after, and writes that word from its register. The four are interleaved as R0 R1 R2 W0 R3 W1 W2 W3, still eight cycles a pulse. W0 and W3 come three steps after their reads and W1 and W2 four steps after, since the data register holds R2's word and the write register W1's word through step 4, in which the width is read. The write register is 0 outside a sequence, so the clear sweep writes it directly. ``A_DIN`` is then driven by a register alone, and its hold rests on E, which by the derivation above leaves no padding there. The partition has 47 delay cells in all at the clock-tree stage (r133), against 149 with E = 0 (p133) and 217 in release 1.0. The four words of one pulse are still in different histograms, so no forwarding is needed.
 
+Power recovery (release 1.3)
+----------------------------
+
+Release 1.3 is release 1.2 laid out again at lower power. Function, SRAMs, clocks, modes, port and partition budgets, outlines, ports, pins, pin order and every port latency are release 1.2's, so the chip changes only its timing and power views. The two levels are signed off as ``ppm_channel_133lp`` and ``cygnus_ppm_133lp``. The power goals are the workload's power at the typical corner, as sign-off computes it: at most 11.99 mW for the partition and 57.2 mW for the top with its four partitions, each counted at its own run's power (10% below release 1.2's 13.33 and 63.60 mW).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's sign-off power runs (so09) split as follows (run record pw01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW (so09)
+     - Partition
+     - Top, own cells
+   * - Clock network
+     - 6.57
+     - 6.54
+   * - Registers
+     - 4.47
+     - 3.30
+   * - Logic
+     - 1.78
+     - 0.13
+   * - SRAMs
+     - 0.52
+     - 0.30
+   * - Total
+     - 13.33
+     - 10.27
+
+Every clock buffer of both levels is a ``sg13g2_buf_16``, but for the top's partition delay chain. The partition's 307 leaves draw 3.56 mW and its trunk 2.45 mW. A leaf drives 5.4 clock pins on average, about 35 fF with its wire, which a ``buf_4`` drives at 0.09 ns of slew at slow. The recovery therefore rests on the clock trees, and the other two fixes add to it.
+
+Fixes
+~~~~~
+
+We take the fixes in this order, each judged from the clock-tree stage before the next.
+
+- **Clock trees sized to their load.** After the tree is built and balanced, each buffer below the roots is swapped for the smallest of ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` that keeps its load pins under 0.14 ns (leaves) or 0.10 ns (trunk) at slow on placement wires. Leaves are sized first, so that a parent is sized against its sized children, and a buffer whose pin goes over its target once its parent is sized goes up one size. Roots, the top's partition trunks and the delay chain at the channel mouth keep their size. A net that a strong driver still leaves over 0.14 ns, such as a clock port's or the trunk into the channel mouth, gets a ``buf_8`` halfway to its loads. Each SRAM clock's twin is fed from its tap through a ``buf_16`` halfway along the wire, which runs around the SRAM once routed. The tree builder adds no dummy loads, and no pair of ``buf_16`` serves as a delay.
+- **Clock gating by activity.** Registers whose enable is low in most cycles of the workload go behind a clock gate at the root of their subtree (``scripts/gating_candidates.py`` on release 1.2's activity). The groups of eight or more registers with an enable below 50% are gated, in eight gates over 282 registers. The FIR and dB converter registers load on 63% of the partition bench's cycles and stay ungated.
+- **SRAM read enables.** Both single-port wrappers held ``A_REN`` at ``~write``, so the read enable was high in every idle cycle (93% of the pulse-histogram SRAM's cycles, 99% of the descriptor SRAMs'). It is now ``enable & ~write``.
+- **Datapath sizing.** Cells on paths with more than 0.3 ns of setup slack on sign-off's extraction can be sized down at the ECO stage (``eco_recover_power``). It sized 238 and 209 cells down in two trial builds of the partition (runs lp1 and lp3), and in lp1 one of them left two CCDF ``B_DIN`` pins 8 ps over the SRAM's 0.595 ns slew limit, so drivers of SRAM and partition inputs now keep their size. In the build that followed (lp4) the repair after the resize stopped on a net whose global route no longer reached its resized cell (RSZ-0074), as it had at the top's first build, so the step is off at both levels. Its gain was not measured apart: lp3, with 209 cells sized down, read 8.133 mW at sign-off and lp4, without, 8.134 mW, with the clock feeds changed between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gate enable
+     - Enable high (workload)
+   * - ``ppm_ccdf``
+     - ``read_bin_q``, ``wait_bin``, ``update_bin``, ``done_bin`` (40)
+     - a counted slot in any of its four stages
+     - 17%
+   * - ``ppm_channel_regs``
+     - ``gated_samples`` (32)
+     - ``sample_counted`` or ``clear_start``
+     - 17%
+   * - ``ppm_channel_regs``
+     - ``pulses`` (32), ``dropped`` (32)
+     - ``pulse_fitted`` or ``pulse_dropped``, or ``clear_start``
+     - under 1%
+   * - ``ppm_gate_gen``
+     - ``trig_accepted``, ``trig_ignored`` (64)
+     - a trigger while acquiring, or ``start_cmd``
+     - under 1%
+   * - ``ppm_gate_gen``
+     - ``slots_left`` (25)
+     - ``busy`` or ``accept``
+     - 2%
+   * - ``ppm_gate_gen``
+     - ``holdoff_left``, ``holding`` (25)
+     - ``stop_cmd``, ``accept`` or ``holding``
+     - under 1%
+   * - ``ppm_desc_fifo``
+     - ``desc_dropped`` (32)
+     - a dropped write or ``start_cmd``
+     - under 1%
+
+Every gate also opens while ``rst_n`` is low, as the existing ones do, and takes ``scan_en`` as its test enable. Each register keeps its name and its own load condition, so a gate that opens more often than its registers load changes nothing but power. The write pointer, read pointer and occupancy of the descriptor FIFO also load in under 1% of the cycles but stay ungated, because their enables come from the FIFO's write decision, which is the top's critical path into the descriptor SRAMs. ``time_now[47:24]`` stays ungated because it shares its register with the free-running lower half.
+
+The changes are a patch on release 1.2's sources (``grade133lp/rtl.patch``, shown by ``make lowpower-diff``). The read-enable change alters an SRAM input, which ``equiv`` compares as a macro input, so ``equiv`` proves each level's layout against release 1.3's own synthesis, and the released benches, run unedited on release 1.3's RTL and netlists, carry the function from release 1.2.
+
+Power budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW, typical, workload
+     - Partition
+     - Top, own cells
+   * - Clock network
+     - 3.0
+     - 3.5
+   * - Registers
+     - 4.4
+     - 3.3
+   * - Logic
+     - 1.8
+     - 0.2
+   * - SRAMs
+     - 0.5
+     - 0.3
+   * - Total
+     - 9.7 (goal 11.99)
+     - 7.3 (goal 57.2 - 4 x 9.7 = 18.4)
+
+Clock-path slew bound
+~~~~~~~~~~~~~~~~~~~~~
+
+A slower clock edge at a register lengthens its clock-to-output, and an output budget gets nothing back at the capture end. Release 1.2's smallest output margin is 0.082 ns (``cfg_rdata[22]`` of ``u_channel2`` at 33.9% of 7.5 ns against 35%, so09 flat timing), and that register had 0.036 ns of clock slew at slow from a ``buf_16`` leaf. We keep 20% of the margin for routed extraction, as on data nets, so clock-to-output may grow by 0.066 ns. In the slow Liberty of ``sg13g2_sdfrbpq_1`` and ``_2`` at 5 to 50 fF it grows by that much at 0.168 ns of clock slew. The bound is therefore 0.165 ns at slow, printed by ``scripts/clock_slew_bound.py`` from the kit's Liberty. The release 1.3 SDCs set it as ``set_max_transition -clock_path``, and ``scripts/check_clock_slew.sh`` reads every pin of the clock trees (buffer, repeater and gate pins, register, SRAM and partition clock pins) at each corner and mode on the final layout with sign-off's extraction, and fails ``make signoff`` where one is over. At typical it holds the pins to sign-off's 150 ps.
+
+The timer of this flow does not report ``-clock_path`` transitions in its slew checks, so the script is what enforces the bound.
+
+Sizing target at typical
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off allows 150 ps at the clock pins at typical, and routed nets read about 10% more capacitance than the flow's estimate. The tree is sized to 120 ps at typical, which the slow bound already implies: a buffer's output slew at slow is 1.41 to 1.54 times its slew at typical, so 0.165 ns at slow is at most 0.117 ns at typical. The flow sizes leaves to 0.14 ns at slow on placement wires. Sign-off's slow extraction reads 12% above the flow's nominal one, and routed leaf nets about 5% above their estimate, so 0.14 ns becomes about 0.165 ns at worst. A first build sized to 0.15 ns read 0.158 ns at a leaf on the flow's own routed extraction (run lp1).
+
+Timing with the smaller tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tree of smaller buffers is slower. The partition's registers are reached 1.66 ns after its clock pin at slow (its own sign-off), and the top's 3.03 ns after the clock port (flat timing), against 1.25 and 2.61 ns in release 1.2 (so11, so09). The 5% OCV derates act on the part of each clock path that the launch and capture branches do not share, so the slower leaves and the SRAM feeds cost a few tens of picoseconds on the worst paths, which the flow repairs like any other setup loss.
+
+**SRAM clock offsets.** Each SRAM clock pin is tapped from the sized tree, as in release 1.2, but its reference is now the earliest of the registers that the SRAM's read data reaches (finding K2). A gated capture register can be clocked well before the balanced registers, and each read path is timed against its own capture register, so an offset measured against the balanced registers overstates the read's time. The top's worst setup path is still the descriptor SRAM read into ``u_desc_fifo.read_first``, now at +0.347 ns against +0.100 ns in release 1.2 (so11, so09). The tap is fed through two ``buf_8`` stages along the way that the route takes, from the tap's driver to a column clear of every macro, along it to the twin's row and along the row to the twin, so that a twin between the two CCDF SRAMs is reached through the mouth of their channel. Builds that fed the twins straight across the SRAMs read 0.26 and 0.35 ns of slew there once routed (runs lp1 and lp3). After the taps are chosen, any tap driver that their feeds load beyond its slew target goes up one size, which moves each SRAM clock a little earlier again. The offsets reached are below, at slow from the clock-tree stage against the capture registers (read before that last sizing step) and at both corners from flat timing against the mean of the level's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins
+     - Clock-tree stage, slow, against the capture registers
+     - Flat, slow, against the level's flops (means)
+     - Flat, fast, the same
+   * - Partition: 2P 512x32, four ports (E 0.50)
+     - 0.64, 0.89, 0.71, 0.93 ns
+     - 0.52 ns for the five pins of ``u_channel0``
+     - 0.21 ns
+   * - Partition: 1P 256x32 (E 0.80)
+     - 1.26 ns
+     -
+     -
+   * - Top: 1P 512x64, two (E 0.30)
+     - 0.35, 0.45 ns
+     - 0.63 ns
+     - 0.25 ns
+
+Every offset is at or above its E at slow. The larger ones come from the last sizing step and cost only the inputs' setup, which has more than 5 ns to spare (*SRAM clock offsets*).
+
+**Hold at the SRAM inputs at fast.** The offsets shrink at fast with the tree, as in release 1.2. The worst hold slack at an SRAM input at fast_1p32V_m40C is +0.066 ns in the partition (pulse-histogram ``A_ADDR[4]``) and +0.042 ns at the top (descriptor ``A_DIN[10]``), against +0.062 and +0.050 ns in release 1.2 (sign-off, so11 and so09).
+
+**Partition views and the top.** The partition's insertion delay goes into its timing views, and the top balances its partitions against its own registers with it, as in release 1.2. The top's flow still times the partitions against their budget views (finding K4): those views hold each partition pin to its budget, which is what flat timing's budget lines then check at every instance, and their hold side launches at the pin with no clock-to-output at all. At the four scan joints where a partition's ``scan_out[0]`` reaches its own ``scan_in[1]`` through a short top wire, that reads about 0.11 ns of hold short in the flow, while sign-off and flat timing, on the partition's own views, read the real launch and pass. The flow keeps the budget views, and the difference is recorded here.
+
 Size and FIR_TAPS
 -----------------
 

@@ -35,6 +35,24 @@ cygnus_ppm_133,setup_slack_ns,0.014572
 cygnus_ppm_133,synth_cells,7295
 cygnus_ppm_133,timed_endpoints,14558
 cygnus_ppm_133,wire_length_um,1.35119e+06
+cygnus_ppm_133lp,bench_dropped_pulses,0
+cygnus_ppm_133lp,bench_dropped_samples,0
+cygnus_ppm_133lp,bench_samples_per_cycle,4
+cygnus_ppm_133lp,bench_trace_latency_max,9
+cygnus_ppm_133lp,bench_trace_latency_spread,0
+cygnus_ppm_133lp,cell_area_um2,229264
+cygnus_ppm_133lp,core_area_um2,6.45265e+06
+cygnus_ppm_133lp,die_area_um2,6.45265e+06
+cygnus_ppm_133lp,excepted_endpoints,408
+cygnus_ppm_133lp,exceptions,14
+cygnus_ppm_133lp,hold_slack_ns,0.04167
+cygnus_ppm_133lp,max_delays_ns,27.5
+cygnus_ppm_133lp,period_ns,7.5
+cygnus_ppm_133lp,power_mw,38.0909
+cygnus_ppm_133lp,setup_slack_ns,0.347242
+cygnus_ppm_133lp,synth_cells,7190
+cygnus_ppm_133lp,timed_endpoints,14566
+cygnus_ppm_133lp,wire_length_um,1.33985e+06
 cygnus_ppm_eco,bench_dropped_pulses,0
 cygnus_ppm_eco,bench_dropped_samples,0
 cygnus_ppm_eco,bench_samples_per_cycle,4
@@ -77,3 +95,15 @@ ppm_channel_133,setup_slack_ns,0.0835
 ppm_channel_133,synth_cells,19036
 ppm_channel_133,timed_endpoints,10458
 ppm_channel_133,wire_length_um,917221
+ppm_channel_133lp,cell_area_um2,282977
+ppm_channel_133lp,core_area_um2,1.1805e+06
+ppm_channel_133lp,die_area_um2,1.21386e+06
+ppm_channel_133lp,excepted_endpoints,0
+ppm_channel_133lp,exceptions,4
+ppm_channel_133lp,hold_slack_ns,0.058401
+ppm_channel_133lp,period_ns,7.5
+ppm_channel_133lp,power_mw,8.13399
+ppm_channel_133lp,setup_slack_ns,0.188875
+ppm_channel_133lp,synth_cells,19135
+ppm_channel_133lp,timed_endpoints,10466
+ppm_channel_133lp,wire_length_um,900719

@@ -396,3 +396,53 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      -
      -
      - ``v02_inside_flat_vs_alone.rst``
+   * - pw01
+     - both (release 1.2)
+     - power of so09 by group, unit and clock-tree level; every tree buffer a buf_16
+     -
+     -
+     -
+     -
+     -
+     - 13.33 / 63.60 mW
+     - ``pw01_power_before.rst``
+   * - e2
+     - ppm_channel_133
+     - clock-tree stage of release 1.2's placement with the tree sized to its load
+     - -0.057
+     -
+     - met
+     -
+     -
+     - 9.00 mW (stage estimate)
+     - ``pw02_clock_tree_trial.rst``
+   * - lp1 to lp4
+     - ppm_channel_133lp
+     - four builds of release 1.3's partition to sign-off or to the clock-tree stage
+     - +0.065 to +0.189 (sign-off)
+     -
+     - +0.036 to +0.058
+     -
+     - clean
+     - 8.13 to 8.30 mW
+     - ``so11_release_13.rst``
+   * - e3
+     - cygnus_ppm_133
+     - clock-tree stage of release 1.2's top placement with the tree sized to its load
+     - -0.229
+     -
+     - -0.112 (budget views)
+     -
+     -
+     - own cells 7.36 mW (stage estimate)
+     - ``pw02_clock_tree_trial.rst``
+   * - so11
+     - both (release 1.3)
+     - SIGNOFF PASS at both levels, every own script and the clock-slew check passing (development build)
+     - +0.189 / +0.347
+     - 0
+     - +0.058 / +0.042
+     -
+     - clean (sign-off)
+     - 8.134 / 38.09 mW
+     - ``so11_release_13.rst``

@@ -6,15 +6,17 @@ Release 1.1 adds a trigger holdoff (`TRIG_HOLDOFF` at 0x0028), built as a functi
 
 Release 1.2 is the 133 MHz speed grade of release 1.1 (`clk` at 7.5 ns): the same function, SRAMs, outlines, ports, pins and pin order, laid out again beside the released levels as `ppm_channel_133` and `cygnus_ppm_133`, so that the chip changes only its timing views.
 
+Release 1.3 is release 1.2 at lower power (`ppm_channel_133lp` and `cygnus_ppm_133lp`): clock trees sized to their load, clock gates on registers whose enables are low in most cycles, and SRAM read enables only on a read, with release 1.2's function, timing, outline and pins. The workload's power falls from 63.60 to 38.09 mW.
+
 ![Routed top level of release 1.1](runs/cygnus_ppm_eco_route.png)
 
-The routed partition is in `runs/ppm_channel_route.png`, release 1.0's top in `runs/cygnus_ppm_route.png`, and the cells of the ECO in `runs/e01_eco_region.png`. The grade's routed partition and top are in `runs/ppm_channel_133_route.png` and `runs/cygnus_ppm_133_route.png`.
+The routed partition is in `runs/ppm_channel_route.png`, release 1.0's top in `runs/cygnus_ppm_route.png`, and the cells of the ECO in `runs/e01_eco_region.png`. The grade's routed partition and top are in `runs/ppm_channel_133_route.png` and `runs/cygnus_ppm_133_route.png`. Release 1.3's are in `runs/ppm_channel_133lp_route.png` and `runs/cygnus_ppm_133lp_route.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the design review in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the pin plan in `doc/pin_plan.rst`. The run table and the records of the runs that decided something are in `runs/`.
 
 ## Status
 
-Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
+Release 1.3 is signed off at both of its levels in a development build (so11), with every own script passing on its top and the clock-slew check on both levels, but its release run from a clean checkout has not been made yet, so it is not released; see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,6 +40,40 @@ Release 1.2 is signed off at both of its levels, with every own script passing o
 | ECO: cells added | at most 2 x N, N = 330 (the new logic mapped alone) | 369, and 21 antenna diodes | so07, e01 |
 
 The partition's five surviving mutants and the argument for each are in the specification (Verification), with its known weaknesses. Release 1.0's top VSS drop of 0.402% came from a Metal1 rail beside the upper descriptor SRAM that had no via stack along the SRAM; the ECO joins it to the next rail in metal and vias, which brings it to 0.155% (run ir01).
+
+## Release 1.3
+
+| Item | Value |
+|---|---|
+| Version | 1.3, 2026-12-27: release 1.2 at lower power |
+| Change | Release 1.2's function, SRAMs, clocks, budgets, outlines, ports, pins, pin order and port latencies, laid out again as `ppm_channel_133lp` and `cygnus_ppm_133lp`. Every clock tree is sized to its load after it is built (release 1.2's were `buf_16` throughout), with each SRAM clock's offset taken against the earliest register that captures its read data and fed through two `buf_8` stages along the route. Eight clock gates put 282 registers whose enables are low in most cycles behind a gate, and the single-port SRAMs read-enable only on a read (`grade133lp/rtl.patch`, read with `make lowpower-diff` against release 1.2's sources). The SDCs hold every clock-tree pin to a slew bound of 0.165 ns at slow, checked by `scripts/check_clock_slew.sh` |
+| Design commit | 293023e: release 1.3's patch (`grade133lp/`), constraints (`constraints/*_133lp_*.sdc`), flow settings and stages (`flow/ppm_channel_133lp`, `flow/cygnus_ppm_133lp`, `flow/scripts_133lp`), design descriptions and sign-off configurations with the locked limits of their names. so11 was built from these files in the project's folder |
+| Verdicts | Development build in the project's folder (so11): `ppm_channel_133lp` SIGNOFF PASS; `cygnus_ppm_133lp` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against the committed outline of release 1.1's top), `equiv` against release 1.3's synthesis and `levels`; every own script passes on the release 1.3 top, the clock-slew check on both levels. The release run from a clean checkout of the design commit has not been made, so release 1.3 is not yet released |
+| Open items | See *Open items of release 1.3* below |
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Power in the workload, partition | at most 11.99 mW (release 1.2: 13.33) | 8.134 mW (-39.0%) | so11 |
+| Power in the workload, top with partitions | at most 57.2 mW (release 1.2: 63.60) | 38.09 mW (-40.1%); the top's own cells 5.56 mW against 10.27 | so11 |
+| Clock network power | (release 1.2: partition 6.57, top's own 6.54 mW) | partition 2.25 mW, top's own 3.00 mW | pw01, so11 |
+| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.189 ns, top +0.347 ns at sign-off; flat across both levels +0.189 ns | so11 |
+| Hold | met at slow and fast | partition +0.058 ns, top +0.042 ns at sign-off; flat +0.042 ns at fast | so11 |
+| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical, every clock-tree pin | worst 0.156 ns (partition) and 0.153 ns (top) at slow; sign-off's clock-pin slew at typical 94.5 and 95.6 ps | so11 |
+| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 38.9% (`scan_in[0]` of `u_channel0`), latest output 30.7% | so11 (flat) |
+| SRAM clock offsets | E of 0.50, 0.80 and 0.30 ns at slow against the capture registers | partition 0.64 to 0.93 ns (2P ports), 1.26 ns (256x32); top 0.35 and 0.45 ns (clock-tree stage) | so11 |
+| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.045% + 0.130% = 0.175%; VSS 0.065% + 0.138% = 0.203% | so11 |
+| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so11 (workload run) |
+| Coverage | 90% of lines and branches | partition 100% and 98.1%, top 99.2% and 96.7% | so11 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 18 | so11 |
+| DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck: no net at or over 200 | so11 |
+
+### Open items of release 1.3
+
+- The release run, `make signoff` from a clean checkout of the design commit, has not been made; it is the next step, and it also shows whether releases 1.0 to 1.2 still rebuild byte-identical beside release 1.3.
+- Power recovery by sizing down cells with setup slack (item 5 of the release) is off at both levels: it sized 238 and 209 partition cells down in two trial builds, and then stopped the ECO's repair twice with RSZ-0074 and crashed once when run ahead of the incremental route (specification, *Power recovery*). Its gain was not measured apart.
+- The descriptor FIFO's pointers and occupancy and `time_now[47:24]` also load in a small share of the cycles and stay ungated (specification, *Power recovery*).
+- Sign-off's power run takes the SRAM enables as independent, so it shows more saving from the read-enable change than the kit's figures give (about 0.24 against 0.04 mW for each pulse-histogram SRAM).
+- As in release 1.2: the top's mutants are at the bar (26 of 30) with the bench locked; the top's flow reads the four scan joints about 0.12 ns short of hold on the partition's budget views, which sign-off and flat timing pass; the mirroring pass is a measured repeat, not a proof; metal density, the inside of the SRAMs and IR drop from real bumps are not checked by sign-off.
 
 ## Release 1.2
 
@@ -105,11 +141,12 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make eco` builds release 1.1's top from release 1.0's final database into `build/cygnus_ppm_eco`: the patched sources and their synthesis, the new logic mapped alone (`eco/synth_logic.tcl`), the patch stage (`eco/eco_patch.tcl`), sign-off's extraction and the repair of what it shows (`eco/eco_repair.tcl`), and the flow's own final stage and stream. It took 15 minutes on 4 threads (e01).
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
-- `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
+- Release 1.3: `make lowpower` builds its two levels under `build/ppm_channel_133lp` and `build/cygnus_ppm_133lp` from release 1.2's sources with `grade133lp/rtl.patch` applied to a copy (`make lowpower-diff` prints the changes against release 1.2's sources). `make signoff` now runs the three chains side by side, `make signoff RELEASE=1.3` the new one alone. Release 1.3's chain signs off both levels and runs every own script on its top, and `scripts/check_clock_slew.sh` on both levels. The test command runs release 1.2's and release 1.3's steps in a group of their own beside the released levels' (`CI_GRADE_JOBS` threads, 4 by default); on 7293a25, with `CI_JOBS=6` and `CI_GRADE_JOBS=3` on a machine shared with a flow run, `.ci/run` passed 32 of 32 in 19 minutes from a clean clone with an empty HOME.
+- `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone) and `build/handoff_1.3` (`make handoff-1.3`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
 ## Hand-off
 
-`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. Release 1.3's are built by `make handoff-1.3` into `build/handoff_1.3`, and `runs/handoff_manifest_1.3.rst` lists those of so11. The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
 
 ## Layout of the repository
 
@@ -120,8 +157,9 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 | `formal/` | Proof of the fit queue's occupancy bound |
 | `eco/` | Release 1.1: the patch to the released RTL, model and bench, the new logic against the released netlist, and the ECO stages |
 | `grade133/` | Release 1.2: the grade's RTL patch on release 1.1's sources, and release 1.1's outline and pins (generated by `scripts/outline_def.tcl`) |
+| `grade133lp/` | Release 1.3: the clock gates and SRAM read enables, a patch on release 1.2's sources |
 | `constraints/` | SDC by level and mode, and the partition budget file |
-| `flow/`, `Makefile` | ORFS synthesis settings and the project's own Tcl stages after synthesis; the grade's settings in `flow/*_133/` and its own stages in `flow/scripts_133/` |
+| `flow/`, `Makefile` | ORFS synthesis settings and the project's own Tcl stages after synthesis; the grade's settings in `flow/*_133/` and its own stages in `flow/scripts_133/`, release 1.3's in `flow/*_133lp/` and `flow/scripts_133lp/` |
 | `signoff/`, `designs/` | Sign-off configuration and design description of each level and of the ECO top, the specification's limits, and the open items |
 | `scripts/` | The project's own checks of what the sign-off does not measure |
 | `doc/` | Specification, interface, design review, integration notes, pin plan |
