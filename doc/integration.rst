@@ -354,7 +354,7 @@ Timing figures of the grade, from flat timing of both levels on sign-off's extra
 Release 1.3, the 133 MHz grade at lower power
 ---------------------------------------------
 
-Release 1.3 is release 1.2 laid out again at lower power. Function, SRAMs, clocks and modes, port latencies, the outline, the pins with their layers, shapes and positions, and the pin order are release 1.2's, which are release 1.1's, and release 1.3's sign-off holds the top to the same committed outline. The chip changes its timing and power views of both levels (``ppm_channel_133lp`` and ``cygnus_ppm_133lp``, handed off under the modules' names) and takes the new GDS and netlists at assembly. The LEF keeps its pins and obstructions, and its antenna figures are written from the new layout.
+Release 1.3 is release 1.2 laid out again at lower power. Function, SRAMs, clocks and modes, port latencies, the outline, the pins with their layers, shapes and positions, and the pin order are release 1.2's, which are release 1.1's, and release 1.3's sign-off holds the top to the same committed outline. The chip changes its timing and power views of both levels (``ppm_channel_133lp`` and ``cygnus_ppm_133lp``, handed off under the modules' names) and takes the new GDS and netlists at assembly. The top's LEF equals release 1.2's but for its antenna figures, which are written from the new layout (so11). The partition's LEF keeps its pins, and each obstruction starts 0.48 um further west, which the chip does not see.
 
 The power falls because every clock tree is sized to its load, eight clock gates stop 282 registers whose enables are low in most cycles, and the single-port SRAMs are read-enabled only on a read. None of this shows at the ports.
 

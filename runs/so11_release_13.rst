@@ -78,8 +78,8 @@ The top with its four partitions draws 38.09 mW against 63.60 mW (-40.1%), the p
 Not checked or still open
 -------------------------
 
-- The release run from a clean checkout of the design commit has not been made.
+- The release run from a clean checkout of the design commit has not been made, so neither has the rebuild of releases 1.0 to 1.2 beside release 1.3. The Makefile's rules for those levels are unchanged (``git diff`` of e862f37 to this record changes only the sign-off dispatch, which runs three chains, and the hand-off and CI targets, which gain release 1.3's).
 - Power recovery by sizing down cells with setup slack is off at both levels (specification, *Power recovery*).
 - The sign-off power of the SRAMs rests on independent enables; the saving of the read-enable change is an estimate from the kit's figures.
 
-Records of this run: flat timing excerpts in ``runs/so11/flat/``, the worst sign-off paths of both levels in ``runs/so11/worst_paths.txt``, the routed pictures ``runs/ppm_channel_133lp_route.png`` and ``runs/cygnus_ppm_133lp_route.png``, the rows of ``runs/signoff.csv`` for both levels, and the hand-off views in ``runs/handoff_manifest_1.3.rst``.
+Records of this run: flat timing excerpts in ``runs/so11/flat/``, the worst sign-off paths of both levels in ``runs/so11/worst_paths.txt``, the routed pictures ``runs/ppm_channel_133lp_route.png`` and ``runs/cygnus_ppm_133lp_route.png``, the rows of ``runs/signoff.csv`` for both levels, and the hand-off views in ``runs/handoff_manifest_1.3.rst`` (``make handoff-1.3`` on this build). Against release 1.2's views of so09, the top's LEF differs only in its antenna lines, and the partition's LEF only in the west edge of its obstructions (5.135 against 5.615 um).
