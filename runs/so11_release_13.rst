@@ -78,7 +78,7 @@ The top with its four partitions draws 38.09 mW against 63.60 mW (-40.1%), the p
 Not checked or still open
 -------------------------
 
-- The release run from a clean checkout of the design commit has not been made, so neither has the rebuild of releases 1.0 to 1.2 beside release 1.3. The Makefile's rules for those levels are unchanged (``git diff`` of e862f37 to this record changes only the sign-off dispatch, which runs three chains, and the hand-off and CI targets, which gain release 1.3's).
+- The release run from a clean checkout of the design commit has not been made, so neither has the rebuild of releases 1.0 to 1.2 beside release 1.3. (Made since as so12, in ``runs/so12_release_13_clean.rst``: it rebuilt this run's two levels byte-identical, with the same figures.) The Makefile's rules for those levels are unchanged (``git diff`` of e862f37 to this record changes only the sign-off dispatch, which runs three chains, and the hand-off and CI targets, which gain release 1.3's).
 - Power recovery by sizing down cells with setup slack is off at both levels (specification, *Power recovery*).
 - The sign-off power of the SRAMs rests on independent enables; the saving of the read-enable change is an estimate from the kit's figures.
 

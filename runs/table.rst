@@ -446,3 +446,23 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (sign-off)
      - 8.134 / 38.09 mW
      - ``so11_release_13.rst``
+   * - so12
+     - all seven
+     - make signoff from a clean checkout of f69fc7d (release 1.3, design files of 293023e): final netlists and DEF equal to so11's (release 1.3) and so09's (releases 1.0 to 1.2); SIGNOFF PASS at every level and every own script and the clock-slew check passing, in 187 minutes
+     - +0.189 / +0.347; flat +0.189
+     - 0
+     - +0.058 / +0.042; flat +0.042
+     -
+     - clean; strict antenna deck: no marker on any of the three tops
+     - IR VDD 0.175%, VSS 0.203% summed; 8.134 / 38.09 mW
+     - ``so12_release_13_clean.rst``
+   * - so13
+     - both (release 1.3)
+     - signoff --release on so12's build: SIGNOFF PASS at both levels, every figure equal to so12's
+     - +0.189 / +0.347
+     - 0
+     - +0.058 / +0.042
+     -
+     - clean (sign-off)
+     - 8.134 / 38.09 mW
+     - ``so12_release_13_clean.rst``

@@ -16,7 +16,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.3 is signed off at both of its levels in a development build (so11), with every own script passing on its top and the clock-slew check on both levels, but its release run from a clean checkout has not been made yet, so it is not released; see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
+Release 1.3 is signed off at both of its levels, with every own script passing on its top and the clock-slew check on both levels, in `make signoff` from a clean checkout (so12), which rebuilt its levels byte-identical to the development build so11 and releases 1.0 to 1.2 byte-identical to so09; `signoff run --release` on its two levels gave SIGNOFF PASS with the same figures (so13); see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists no open item, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,29 +47,28 @@ The partition's five surviving mutants and the argument for each are in the spec
 |---|---|
 | Version | 1.3, 2026-12-27: release 1.2 at lower power |
 | Change | Release 1.2's function, SRAMs, clocks, budgets, outlines, ports, pins, pin order and port latencies, laid out again as `ppm_channel_133lp` and `cygnus_ppm_133lp`. Every clock tree is sized to its load after it is built (release 1.2's were `buf_16` throughout), with each SRAM clock's offset taken against the earliest register that captures its read data and fed through two `buf_8` stages along the route. Eight clock gates put 282 registers whose enables are low in most cycles behind a gate, and the single-port SRAMs read-enable only on a read (`grade133lp/rtl.patch`, read with `make lowpower-diff` against release 1.2's sources). The SDCs hold every clock-tree pin to a slew bound of 0.165 ns at slow, checked by `scripts/check_clock_slew.sh` |
-| Design commit | 293023e: release 1.3's patch (`grade133lp/`), constraints (`constraints/*_133lp_*.sdc`), flow settings and stages (`flow/ppm_channel_133lp`, `flow/cygnus_ppm_133lp`, `flow/scripts_133lp`), design descriptions and sign-off configurations with the locked limits of their names. so11 was built from these files in the project's folder |
-| Verdicts | Development build in the project's folder (so11): `ppm_channel_133lp` SIGNOFF PASS; `cygnus_ppm_133lp` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against the committed outline of release 1.1's top), `equiv` against release 1.3's synthesis and `levels`; every own script passes on the release 1.3 top, the clock-slew check on both levels. The release run from a clean checkout of the design commit has not been made, so release 1.3 is not yet released |
+| Design commit | 293023e: release 1.3's patch (`grade133lp/`), constraints (`constraints/*_133lp_*.sdc`), flow settings and stages (`flow/ppm_channel_133lp`, `flow/cygnus_ppm_133lp`, `flow/scripts_133lp`), design descriptions and sign-off configurations with the locked limits of their names. so11 was built from these files in the project's folder, so12 from a clean checkout of them |
+| Verdicts | `make signoff` from a clean checkout of f69fc7d, whose design files are 293023e's (so12): `ppm_channel_133lp` SIGNOFF PASS; `cygnus_ppm_133lp` SIGNOFF PASS with `frozen` (ports, pins, pin order, outline against the committed outline of release 1.1's top), `equiv` against release 1.3's synthesis and `levels`; every own script passes on the release 1.3 top, the clock-slew check on both levels. The final netlists and DEF equal so11's, and every sign-off figure too; in the same run the five levels of releases 1.0 to 1.2 rebuilt byte-identical to so09 and gave SIGNOFF PASS with every own script passing. `signoff run --release` on both release 1.3 levels: SIGNOFF PASS, the same figures (so13). Release 1.3's hand-off views from so12 equal so11's in every LEF, netlist, Liberty and SDC, and in the GDS and SPEF but for their dates |
 | Open items | See *Open items of release 1.3* below |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power in the workload, partition | at most 11.99 mW (release 1.2: 13.33) | 8.134 mW (-39.0%) | so11 |
-| Power in the workload, top with partitions | at most 57.2 mW (release 1.2: 63.60) | 38.09 mW (-40.1%); the top's own cells 5.56 mW against 10.27 | so11 |
-| Clock network power | (release 1.2: partition 6.57, top's own 6.54 mW) | partition 2.25 mW, top's own 3.00 mW | pw01, so11 |
-| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.189 ns, top +0.347 ns at sign-off; flat across both levels +0.189 ns | so11 |
-| Hold | met at slow and fast | partition +0.058 ns, top +0.042 ns at sign-off; flat +0.042 ns at fast | so11 |
-| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical, every clock-tree pin | worst 0.156 ns (partition) and 0.153 ns (top) at slow; sign-off's clock-pin slew at typical 94.5 and 95.6 ps | so11 |
-| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 38.9% (`scan_in[0]` of `u_channel0`), latest output 30.7% | so11 (flat) |
-| SRAM clock offsets | E of 0.50, 0.80 and 0.30 ns at slow against the capture registers | partition 0.64 to 0.93 ns (2P ports), 1.26 ns (256x32); top 0.35 and 0.45 ns (clock-tree stage) | so11 |
-| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.045% + 0.130% = 0.175%; VSS 0.065% + 0.138% = 0.203% | so11 |
-| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so11 (workload run) |
-| Coverage | 90% of lines and branches | partition 100% and 98.1%, top 99.2% and 96.7% | so11 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 18 | so11 |
-| DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck: no net at or over 200 | so11 |
+| Power in the workload, partition | at most 11.99 mW (release 1.2: 13.33) | 8.134 mW (-39.0%) | so11, so12 |
+| Power in the workload, top with partitions | at most 57.2 mW (release 1.2: 63.60) | 38.09 mW (-40.1%); the top's own cells 5.56 mW against 10.27 | so11, so12 |
+| Clock network power | (release 1.2: partition 6.57, top's own 6.54 mW) | partition 2.25 mW, top's own 3.00 mW | pw01, so11, so12 |
+| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.189 ns, top +0.347 ns at sign-off; flat across both levels +0.189 ns | so11, so12 |
+| Hold | met at slow and fast | partition +0.058 ns, top +0.042 ns at sign-off; flat +0.042 ns at fast | so11, so12 |
+| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical, every clock-tree pin | worst 0.156 ns (partition) and 0.153 ns (top) at slow; sign-off's clock-pin slew at typical 94.5 and 95.6 ps | so11, so12 |
+| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 38.9% (`scan_in[0]` of `u_channel0`), latest output 30.7% | so11, so12 (flat) |
+| SRAM clock offsets | E of 0.50, 0.80 and 0.30 ns at slow against the capture registers | partition 0.64 to 0.93 ns (2P ports), 1.26 ns (256x32); top 0.35 and 0.45 ns (clock-tree stage) | so11, so12 |
+| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.045% + 0.130% = 0.175%; VSS 0.065% + 0.138% = 0.203% | so11, so12 |
+| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so11, so12 (workload run) |
+| Coverage | 90% of lines and branches | partition 100% and 98.1%, top 99.2% and 96.7% | so11, so12 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 18 | so11, so12 |
+| DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck: no net at or over 200 | so11, so12 |
 
 ### Open items of release 1.3
 
-- The release run, `make signoff` from a clean checkout of the design commit, has not been made; it is the next step, and it also shows whether releases 1.0 to 1.2 still rebuild byte-identical beside release 1.3.
 - Power recovery by sizing down cells with setup slack (item 5 of the release) is off at both levels: it sized 238 and 209 partition cells down in two trial builds, and then stopped the ECO's repair twice with RSZ-0074 and crashed once when run ahead of the incremental route (specification, *Power recovery*). Its gain was not measured apart.
 - The descriptor FIFO's pointers and occupancy and `time_now[47:24]` also load in a small share of the cycles and stay ungated (specification, *Power recovery*).
 - Sign-off's power run takes the SRAM enables as independent, so it shows more saving from the read-enable change than the kit's figures give (about 0.24 against 0.04 mW for each pulse-histogram SRAM).
