@@ -404,7 +404,7 @@ We take the fixes in this order, each judged from the clock-tree stage before th
 - **Clock trees sized to their load.** After the tree is built and balanced, each buffer below the roots is swapped for the smallest of ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` that keeps its load pins under 0.14 ns (leaves) or 0.10 ns (trunk) at slow on placement wires. Leaves are sized first, so that a parent is sized against its sized children, and a buffer whose pin goes over its target once its parent is sized goes up one size. Roots, the top's partition trunks and the delay chain at the channel mouth keep their size. A net that a strong driver still leaves over 0.14 ns, such as a clock port's or the trunk into the channel mouth, gets a ``buf_8`` halfway to its loads. Each SRAM clock's twin is fed from its tap through two ``buf_8`` stages placed along the way that the route takes around the SRAMs (see below). The tree builder adds no dummy loads, and no pair of ``buf_16`` serves as a delay.
 - **Clock gating by activity.** Registers whose enable is low in most cycles of the workload go behind a clock gate at the root of their subtree (``scripts/gating_candidates.py`` on release 1.2's activity). The groups of eight or more registers with an enable below 50% are gated, in eight gates over 282 registers. The FIR and dB converter registers load on 63% of the partition bench's cycles and stay ungated.
 - **SRAM read enables.** Both single-port wrappers held ``A_REN`` at ``~write``, so the read enable was high in every idle cycle (93% of the pulse-histogram SRAM's cycles, 99% of the descriptor SRAMs'). It is now ``enable & ~write``.
-- **Datapath sizing.** Cells on paths with more than 0.3 ns of setup slack on sign-off's extraction can be sized down at the ECO stage (``eco_recover_power``). It sized 238 and 209 cells down in two trial builds of the partition (runs lp1 and lp3), and in lp1 one of them left two CCDF ``B_DIN`` pins 8 ps over the SRAM's 0.595 ns slew limit, so drivers of SRAM and partition inputs now keep their size. In the build that followed (lp4) the repair after the resize stopped on a net whose global route no longer reached its resized cell (RSZ-0074), as it had at the top's first build, so the step is off at both levels. Its gain was not measured apart: lp3, with 209 cells sized down, read 8.133 mW at sign-off and lp4, without, 8.134 mW, with the clock feeds changed between them.
+- **Datapath sizing.** Cells on paths with more than 0.3 ns of setup slack on sign-off's extraction can be sized down at the ECO stage (``eco_recover_power``). It sized 238 and 209 cells down in two trial builds of the partition (runs lp1 and lp3), and in lp1 one of them left two CCDF ``B_DIN`` pins 8 ps over the SRAM's 0.595 ns slew limit, so drivers of SRAM and partition inputs now keep their size. In the build that followed (lp4) the repair after the resize stopped on a net whose global route no longer reached its resized cell (RSZ-0074), as it had at the top's first build, so the step is off at both levels. lp3, with 209 cells sized down, read 8.133 mW at sign-off and lp4, without, 8.134 mW, with the clock feeds changed between them. Measured apart on the released partition (run dp01, without rerouting), the same step sizes 207 cells down and saves 0.025 mW (0.3%), and takes the worst setup slack from +0.189 to +0.094 ns; it stays off.
 
 .. list-table::
    :header-rows: 1

@@ -466,3 +466,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - clean (sign-off)
      - 8.134 / 38.09 mW
      - ``so12_release_13_clean.rst``
+   * - dp01
+     - ppm_channel_133lp
+     - datapath power recovery on so12's routed partition, measured apart without rerouting: 207 cells sized down
+     - +0.189 -> +0.094
+     -
+     - +0.058 -> +0.058
+     -
+     -
+     - 8.140 -> 8.115 mW (trial session)
+     - ``dp01_datapath_recovery.rst``

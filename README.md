@@ -69,7 +69,7 @@ The partition's five surviving mutants and the argument for each are in the spec
 
 ### Open items of release 1.3
 
-- Power recovery by sizing down cells with setup slack (item 5 of the release) is off at both levels: it sized 238 and 209 partition cells down in two trial builds, and then stopped the ECO's repair twice with RSZ-0074 and crashed once when run ahead of the incremental route (specification, *Power recovery*). Its gain was not measured apart.
+- Power recovery by sizing down cells with setup slack is off at both levels: it sized 238 and 209 partition cells down in two trial builds, and then stopped the ECO's repair twice with RSZ-0074 and crashed once when run ahead of the incremental route (specification, *Power recovery*). Measured apart on the released partition without rerouting (dp01), it sizes 207 cells down for 0.025 mW (0.3%) and halves the setup slack (+0.189 to +0.094 ns), so it is not worth turning on; the top's own datapath was not tried (its combinational cells draw 0.12 mW).
 - The descriptor FIFO's pointers and occupancy and `time_now[47:24]` also load in a small share of the cycles and stay ungated (specification, *Power recovery*).
 - Sign-off's power run takes the SRAM enables as independent, so it shows more saving from the read-enable change than the kit's figures give (about 0.24 against 0.04 mW for each pulse-histogram SRAM).
 - As in release 1.2: the top's mutants are at the bar (26 of 30) with the bench locked; the top's flow reads the four scan joints about 0.12 ns short of hold on the partition's budget views, which sign-off and flat timing pass; the mirroring pass is a measured repeat, not a proof; metal density, the inside of the SRAMs and IR drop from real bumps are not checked by sign-off.
