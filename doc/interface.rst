@@ -233,17 +233,18 @@ The partition is delivered as a hardened block of its own, so its behaviour is g
 - Every word not in the map reads 0 and ignores writes. This includes every word with ``cfg_addr[11]`` = 1 (0x800 to 0xFFF), which are not aliases of the words below 0x800.
 - A write to a read-only word (``CHAN_STATUS``, the counters, ``PULSE_HIST``, ``CCDF``) is acknowledged, answers 0 and changes nothing. This holds at any time, also while the partition counts.
 - Counters and ``CHAN_STATUS`` are sampled in cycle c + 2 for a request in cycle c. A gated slot t is counted in ``GATED_SAMPLES`` from cycle t + 9, a pulse dropped in its end slot t in ``DROPPED`` from cycle t + 10, and a fitted pulse in ``PULSES`` from the cycle after its ``pulse_valid``.
+- A write to ``COEF*``, ``THRESH``, ``CCDF_OFFSET`` or ``HIST_SHIFT`` with ``cfg_sel`` in cycle c is in use from cycle c + 2: the coefficients for slots at the pins from cycle c + 1 on, the thresholds and the offset for slots from cycle c - 6 on, and the shifts for every pulse whose ``pulse_valid`` comes in cycle c + 2 or later.
 - ``CHAN_STATUS`` bit 0 is ``chan_idle`` in cycle c + 2 and bit 1 is set while a sweep runs. Bit 2 is set while the detector holds a pulse open, which for a pulse with its first sample in slot s and end slot e is from cycle s + 9 to cycle e + 8.
 
 **Readout and clear.** The partition does not check the conditions below, and the top keeps them:
 
-- ``PULSE_HIST`` and ``CCDF`` are read only when ``chan_idle`` is 1 in the cycle of ``cfg_sel``. At another time the answer can be wrong and a count being updated can be lost.
-- ``CLEAR`` is written only when ``chan_idle`` is 1. For a write in cycle c the sweep runs from cycle c + 2 to c + 513, and ``chan_idle`` is 0 from cycle c + 3 to c + 514. A second ``CLEAR`` during a sweep starts it again. Other registers may be read and written during a sweep.
+- ``PULSE_HIST`` and ``CCDF`` are read only when ``chan_idle`` is 1 in cycle c of ``cfg_sel``. At another time the answer can be wrong and a count being updated can be lost. A gated valid slot at the pins in cycle c - 1 or c is not yet in the answer, and is still counted.
+- ``CLEAR`` is written only when ``chan_idle`` is 1 or during a sweep. For a write in cycle c the sweep runs from cycle c + 2 to c + 513, and ``chan_idle`` is 0 from cycle c + 3 to c + 514. A second ``CLEAR`` during a sweep starts it again. Other registers may be read and written during a sweep.
 - No slot is gated while a sweep runs, after ``CLEAR`` or after reset, because the sweep holds the SRAM write ports and the counts of such slots would be lost. The top keeps the gate closed then, since no acquisition runs during a sweep.
 
 **Idle.** ``chan_idle`` in cycle c shows the partition's state in cycle c - 1. It is 0 in cycle c exactly when any of the following holds:
 
-- a gated slot was at the pins in a cycle from c - 12 to c - 2;
+- a gated valid slot was at the pins in a cycle from c - 12 to c - 2;
 - a pulse is open after slot c - 10, or ended in slot c - 10;
 - a pulse waits in the queue after slot c - 11;
 - a pulse entered the engine in a slot from c - 34 to c - 10 (fit, ``pulse_valid`` and the four histogram writes);
@@ -253,7 +254,7 @@ The partition is delivered as a hardened block of its own, so its behaviour is g
 
 - All outputs take their reset values as soon as ``rst_n`` falls, before the next clock edge: ``trace_valid``, ``pulse_valid``, ``cfg_ack`` and ``chan_idle`` are 0, and ``trace_data``, ``pulse_data`` and ``cfg_rdata`` are 0.
 - Every input is ignored while ``rst_n`` is 0 and in cycle r. Inputs are taken from cycle r + 1 on. A request that is outstanding when ``rst_n`` falls, or made while it is 0 or in cycle r, is never answered.
-- Registers return to their reset values and counters to 0. The sweep follows: ``CHAN_STATUS`` reads 0x2 and ``chan_idle`` is 0 up to cycle r + 513, and ``chan_idle`` is 1 from cycle r + 514 when no slot is gated. Every histogram word then reads 0.
+- Registers return to their reset values and counters to 0. The sweep follows: ``CHAN_STATUS`` reads 0x2 up to cycle r + 512 and ``chan_idle`` is 0 up to cycle r + 513, and ``chan_idle`` is 1 from cycle r + 514 when no slot is gated. Every histogram word then reads 0.
 - With ``test_mode`` at 1, ``rst_n`` reaches every register directly. Inputs are then taken from cycle r on, and the sweep ends one cycle earlier.
 
 Signal processing
@@ -324,7 +325,7 @@ Every pulse that enters the engine is fitted, counted in the histograms and give
 Gate and trigger
 ----------------
 
-A trigger is a slot in which ``trigger`` is 1. While an acquisition runs and the gate generator is idle, a trigger in slot t is accepted: the gate is open in slots t + D to t + D + W - 1, with D = ``GATE_DELAY`` and W = ``GATE_WIDTH``, and the generator is busy from slot t to slot t + max(D + W, H, 1) - 1, with H = ``TRIG_HOLDOFF``. D, W and H are taken as they stand in slot t. A trigger in a busy slot, including the last open slot, is ignored and counted in ``TRIG_IGNORED``; the first trigger after the busy span is accepted. Triggers outside an acquisition are ignored and not counted. ``STOP`` closes the gate and returns the generator to idle, holdoff included. The gate and the acquisition flag of a slot reach all four channels with the slot's samples, so every channel sees a gate edge on the same sample.
+A trigger is a slot in which ``trigger`` is 1. While an acquisition runs and the gate generator is idle, a trigger in slot t is accepted: the gate is open in slots t + D to t + D + W - 1, with D = ``GATE_DELAY`` and W = ``GATE_WIDTH``, and the generator is busy from slot t to slot t + max(D + W, H, 1) - 1, with H = ``TRIG_HOLDOFF``. D, W and H are taken as they stand in slot t, except that a width written while the window runs applies at once, as stated under *Registers*. A trigger in a busy slot, including the last open slot, is ignored and counted in ``TRIG_IGNORED``; the first trigger after the busy span is accepted. Triggers outside an acquisition are ignored and not counted. ``STOP`` closes the gate and returns the generator to idle, holdoff included. The gate and the acquisition flag of a slot reach all four channels with the slot's samples, so every channel sees a gate edge on the same sample.
 
 The holdoff (release 1.1) only lengthens the span in which triggers are ignored. The gate opens and closes as it did in release 1.0, and a width written while a window runs still moves that window's gate as stated under Registers. With H of 0 or 1, or with H at most D + W, the generator behaves as in release 1.0. A radar trigger line that rings after the gate closes is the case it serves: with H above D + W, triggers in slots t + D + W to t + H - 1 are ignored and counted, and a trigger in slot t + H is accepted.
 
@@ -395,14 +396,14 @@ Each fitted pulse gives one 128-bit descriptor, sent as two beats on ``desc_data
      - 9:0
      - overshoot
 
-The drain sends at most one descriptor every three cycles, more than the densest pulse rate of the four channels together (one in four cycles). Descriptors of one channel leave in the order of that channel's pulses. Descriptors of different channels may be interleaved in any order. The FIFO holds 512 descriptors. When a new descriptor finds it full, the new descriptor is dropped and counted in ``DESC_DROPPED``; nothing already in the FIFO is lost. When the FIFO is empty ``desc_valid`` is 0.
+A descriptor reaches the FIFO 3 to 6 cycles after its pulse's ``pulse_valid``. With ``desc_ready`` high, the drain sends one descriptor every three cycles on average, more than the densest pulse rate of the four channels together (one in four cycles). Descriptors of one channel leave in the order of that channel's pulses. Descriptors of different channels may be interleaved in any order. The FIFO holds 512 descriptors. An entry is free again from the second cycle after its last beat moves. When a new descriptor finds it full, the new descriptor is dropped and counted in ``DESC_DROPPED``; nothing already in the FIFO is lost. When the FIFO is empty ``desc_valid`` is 0.
 
 A ``clk`` reset drops ``desc_valid`` at once, also between the two beats of a descriptor, and empties the FIFO. A receiver that sees a beat with the start marker while it expects a second beat discards the orphan first beat. ``desc_ready`` is ignored while the ``clk`` domain is in reset.
 
 Registers
 ---------
 
-The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. A transfer takes about 6 ``pclk`` cycles for a top register and 8 for a channel word. ``apb_prdata`` and ``apb_pslverr`` are 0 whenever ``apb_pready`` is 0. Addresses are byte addresses; every register is 32 bits wide.
+The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. Counted from the cycle before its start edge to the cycle in which ``apb_pready`` is 1, a transfer that meets no reset takes 6 ``pclk`` cycles for a top register or a refused access, and 8 for a channel word and for ``CLEAR``. ``apb_prdata`` and ``apb_pslverr`` are 0 whenever ``apb_pready`` is 0. Addresses are byte addresses; every register is 32 bits wide.
 
 A transfer ends with ``apb_pslverr`` = 1, and has no effect, when its address is unmapped, when it writes a read-only word, when it is refused as stated below, or when the ``clk`` domain is in reset. A refused read returns 0.
 
@@ -420,7 +421,7 @@ Top registers (``apb_paddr[15]`` = 0):
      - ``CONTROL``
      - W
      - 0
-     - Commands, write 1 to act: bit 0 ``START``, bit 1 ``STOP``, bit 2 ``CLEAR``. Reads as ``STATUS``
+     - Commands, write 1 to act: bit 0 ``START``, bit 1 ``STOP``, bit 2 ``CLEAR``. Bits 31:3 are ignored. Reads as ``STATUS``
    * - 0x0004
      - ``STATUS``
      - R
@@ -460,7 +461,7 @@ Top registers (``apb_paddr[15]`` = 0):
      - ``DESC_COUNT``
      - R
      - 0
-     - Descriptors in the FIFO, including one whose beats are being sent
+     - Descriptors in the FIFO, each counted from the cycle after it is written up to the cycle after its last beat moves, so also one whose beats are being sent
    * - 0x0024
      - ``DESC_DROPPED``
      - R
@@ -479,7 +480,7 @@ Commands:
 - ``CLEAR`` zeroes the CCDF and pulse histograms and the counters of all four channels. It takes 512 cycles, during which the channels are not idle. It is refused while an acquisition runs or while any channel is not idle.
 - Only one command bit may be set in one write; a write with more than one is refused. A write with none has no effect and is not refused.
 
-The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels. ``GATE_DELAY``, ``GATE_WIDTH`` and ``TRIG_HOLDOFF`` written during an acquisition apply from the next accepted trigger, and a new width also applies to a gate already open, so tests write them between acquisitions. A new width does not change the busy span of the running window, which was fixed in the slot of its trigger. ``TRIG_HOLDOFF`` is reset by the ``clk`` domain's reset, like the other top registers.
+The slot at which an acquisition starts or stops is not defined relative to the sample stream, but it is the same for all four channels. ``GATE_DELAY`` and ``TRIG_HOLDOFF`` written during an acquisition apply from the next accepted trigger. A new width applies at once to the running window, whose end stays where its trigger put it: the gate is open in each slot of the window from which at most W slots, that one included, remain to the window's end, with W as it stands in that slot. Tests therefore write these registers between acquisitions. ``TRIG_HOLDOFF`` is reset by the ``clk`` domain's reset, like the other top registers.
 
 Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the channel and ``apb_paddr[12:2]`` is the word address (``cfg_addr``; bit 11 of ``cfg_addr`` is 0).
 
@@ -542,7 +543,7 @@ Channel registers (``apb_paddr[15]`` = 1): ``apb_paddr[14:13]`` selects the chan
      -
      - Word 0x400 + b: count of CCDF bin b
 
-Unused bits of every register read 0. Other words are unmapped. Reads of ``PULSE_HIST`` and ``CCDF`` (readout) are refused while an acquisition runs or while any channel is not idle. Other channel registers may be read and written at any time. A write to ``COEF*``, ``THRESH``, ``CCDF_OFFSET`` or ``HIST_SHIFT`` during an acquisition takes effect at some slot within 16 cycles of the write, which is not defined further, so tests write them between acquisitions.
+Unused bits of every register read 0. Other words are unmapped. Reads of ``PULSE_HIST`` and ``CCDF`` (readout) are refused while an acquisition runs or while any channel is not idle. Other channel registers may be read and written at any time. A write to ``COEF*``, ``THRESH``, ``CCDF_OFFSET`` or ``HIST_SHIFT`` during an acquisition takes effect at a slot that is not defined further, which may already be inside the channel when the transfer starts, so tests write them between acquisitions.
 
 Idle
 ----
@@ -578,9 +579,9 @@ Requests that meet
    * - Non-qualified pulse while the engine is busy or the queue is not empty
      - Dropped and counted in ``DROPPED``
    * - APB transfer while ``clk`` is in reset
-     - Ends at once with ``apb_pslverr``
+     - Ends with ``apb_pslverr`` within 4 ``pclk`` cycles of its start
    * - APB transfer pending when ``rst_n`` is asserted
-     - Ends with ``apb_pslverr``; a write may or may not have taken effect
+     - Ends with ``apb_pslverr``; a write may or may not have taken effect. A transfer whose ``apb_pready`` is already 1 ends with that answer
    * - APB transfer while ``pclk`` is in reset
      - ``apb_pready`` stays 0; the transfer starts once reset ends, as ``apb_psel`` is still 1
    * - ``presetn`` asserted during a transfer
@@ -597,7 +598,7 @@ Resets
 - ``presetn`` clears the ``pclk`` side of the APB bridge. The ``clk`` domain runs on.
 - Either reset clears both halves of the APB handshake, so no transfer is left pending and none is repeated.
 - The first APB access may come in the first ``pclk`` cycle after ``presetn`` rises, and the first sample, trigger or ``desc_ready`` in the first ``clk`` cycle after ``rst_n`` rises: such an access waits for ``apb_pready`` or has no effect, and is never lost half-done.
-- A sample in the first 8 slots after ``rst_n`` rises may or may not be taken; samples from slot 8 on are taken.
+- With r the cycle in which ``rst_n`` rises, a sample at the port in cycles r to r + 7 may or may not be taken, and samples from cycle r + 8 on are taken.
 - APB transfers still end with ``apb_pslverr`` until the ``pclk`` side has seen ``rst_n`` released, up to 4 ``pclk`` cycles after ``rst_n`` rises.
 
 Scan
