@@ -65,6 +65,33 @@ cygnus_ppm_133lp_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 cygnus_ppm_133lp_SCRIPT_cts = flow/scripts_133lp/cts.tcl
 cygnus_ppm_133lp_SCRIPT_eco = flow/scripts_133lp/eco.tcl
 
+# Release 1.4, the repair of release 1.3: release 1.3's sources with the
+# repair's patch (REPAIR below), and release 1.3's settings and stages but for
+# the top's scan stitching, which takes the partition's chain lengths from the
+# partition being assembled.
+ppm_channel_133fix_DIR ?= build/ppm_channel_133fix
+ppm_channel_133fix_SDC ?= constraints/ppm_channel_133fix_func.sdc
+ppm_channel_133fix_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ppm_channel_133fix.json"))["files"]))')
+ppm_channel_133fix_CONSTRAINTS = $(ppm_channel_133fix_SDC) $(wildcard constraints/ppm_channel_budget.tcl) $(wildcard /opt/signoff/sdc.tcl)
+ppm_channel_133fix_SCRIPT_place  = flow/scripts_133fix/place.tcl
+ppm_channel_133fix_SCRIPT_mirror = flow/scripts_133/mirror.tcl
+ppm_channel_133fix_SCRIPT_cts   = flow/scripts_133fix/cts.tcl
+ppm_channel_133fix_SCRIPT_grt   = flow/scripts_133fix/grt.tcl
+ppm_channel_133fix_SCRIPT_eco   = flow/scripts_133lp/eco.tcl
+
+cygnus_ppm_133fix_DIR ?= build/cygnus_ppm_133fix
+cygnus_ppm_133fix_SDC ?= constraints/cygnus_ppm_133fix_func.sdc
+cygnus_ppm_133fix_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cygnus_ppm_133fix.json"))["files"]))')
+cygnus_ppm_133fix_CONSTRAINTS = $(cygnus_ppm_133fix_SDC) $(wildcard /opt/signoff/sdc.tcl)
+cygnus_ppm_133fix_SCRIPT_pdn = flow/scripts_133/pdn.tcl
+cygnus_ppm_133fix_SCRIPT_gpl  = flow/scripts_133fix/gpl.tcl
+cygnus_ppm_133fix_SCRIPT_scan = flow/scripts_133fix/scan.tcl
+cygnus_ppm_133fix_SCRIPT_place  = flow/scripts_133fix/place.tcl
+cygnus_ppm_133fix_SCRIPT_mirror = flow/scripts_133/mirror.tcl
+cygnus_ppm_133fix_SCRIPT_cts   = flow/scripts_133fix/cts.tcl
+cygnus_ppm_133fix_SCRIPT_grt   = flow/scripts_133fix/grt.tcl
+cygnus_ppm_133fix_SCRIPT_eco   = flow/scripts_133lp/eco.tcl
+
 # The top is floorplanned from the routed partition's abstract. CI can write
 # it from the placed partition instead (ABSTRACT_STAGE=6_place), which is
 # quicker and good enough for the early checks.
@@ -271,6 +298,11 @@ $(eval $(call LEVEL_RULES,ppm_channel_133,ppm_channel,))
 $(eval $(call LEVEL_RULES,cygnus_ppm_133,cygnus_ppm,ppm_channel_133))
 $(eval $(call LEVEL_RULES,ppm_channel_133lp,ppm_channel,))
 $(eval $(call LEVEL_RULES,cygnus_ppm_133lp,cygnus_ppm,ppm_channel_133lp))
+$(eval $(call LEVEL_RULES,ppm_channel_133fix,ppm_channel,))
+$(eval $(call LEVEL_RULES,cygnus_ppm_133fix,cygnus_ppm,ppm_channel_133fix))
+# The repair's stages share the setup repair of flow/scripts_133fix/repair.tcl.
+$(foreach level,ppm_channel_133fix cygnus_ppm_133fix,$(foreach stage,place cts grt,\
+  $(eval $($(level)_DIR)/stamps/$(stage).sha: flow/scripts_133fix/repair.tcl)))
 
 # PARTITION ABSTRACT
 # One session for each corner, so that no view takes another corner's delays.
@@ -304,6 +336,21 @@ endef
 $(eval $(call ABSTRACT_RULES,ppm_channel,cygnus_ppm))
 $(eval $(call ABSTRACT_RULES,ppm_channel_133,cygnus_ppm_133))
 $(eval $(call ABSTRACT_RULES,ppm_channel_133lp,cygnus_ppm_133lp))
+$(eval $(call ABSTRACT_RULES,ppm_channel_133fix,cygnus_ppm_133fix))
+
+# PARTITION SCAN CHAINS OF RELEASE 1.4
+# The registers on each chain of the partition, traced in the database that
+# its abstract is written from. The top's scan stitching reads them.
+SCAN_CHAINS_133FIX = $(call abstract_dir,ppm_channel_133fix)/ppm_channel_scan.tcl
+
+$(SCAN_CHAINS_133FIX): $(ppm_channel_133fix_DIR)/stamps/abstract.sha scripts/scan_partition_report.tcl
+	mkdir -p $(dir $@)
+	SCAN_PARTITION_DB=$(ppm_channel_133fix_DIR)/$(ABSTRACT_STAGE).odb SCAN_PARTITION_OUT=$@ \
+	  $(OPENROAD) scripts/scan_partition_report.tcl 2>&1 | tee $(ppm_channel_133fix_DIR)/logs/12_abstract_scan.log
+
+abstract-ppm_channel_133fix: $(SCAN_CHAINS_133FIX)
+cygnus_ppm_133fix_ENV += SCAN_PARTITION_CHAINS=$(SCAN_CHAINS_133FIX)
+$(cygnus_ppm_133fix_DIR)/stamps/gpl.sha: $(SCAN_CHAINS_133FIX)
 
 # PARTITION ANTENNA VIEW
 # The partition's abstract with the antenna areas of each signal pin, from the
@@ -458,6 +505,31 @@ lowpower-src: $(LOWPOWER_SRC)/applied
 lowpower-diff: $(GRADE_SRC)/applied $(LOWPOWER_SRC)/applied
 	diff -ru $(GRADE_SRC)/rtl $(LOWPOWER_SRC)/rtl || true
 
+# RELEASE 1.4 SOURCES
+# Release 1.3's sources with the repair's RTL, bench and model changes, a
+# patch applied to a copy of release 1.3's sources.
+REPAIR_DIR   = build/grade133fix
+REPAIR_SRC   = $(REPAIR_DIR)/src
+REPAIR_PATCH = grade133fix/rtl.patch
+
+$(REPAIR_DIR)/stamps/src.sha: FORCE
+	$(call write_stamp,$@,$(ECO_PATCH) $(GRADE_PATCH) $(LOWPOWER_PATCH) $(REPAIR_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv)),/dev/null,)
+
+$(REPAIR_SRC)/applied: $(REPAIR_DIR)/stamps/src.sha $(LOWPOWER_SRC)/applied
+	rm -rf $(REPAIR_SRC)
+	mkdir -p $(REPAIR_SRC)
+	cp -r $(LOWPOWER_SRC)/rtl $(LOWPOWER_SRC)/tb $(LOWPOWER_SRC)/model $(REPAIR_SRC)/
+	patch -p1 -s -d $(REPAIR_SRC) < $(REPAIR_PATCH)
+	touch $@
+
+$(ppm_channel_133fix_DIR)/stamps/synth.sha $(cygnus_ppm_133fix_DIR)/stamps/synth.sha: $(REPAIR_SRC)/applied
+
+# The repair's diff against release 1.3's sources, for review
+.PHONY: repair-src repair-diff
+repair-src: $(REPAIR_SRC)/applied
+repair-diff: $(LOWPOWER_SRC)/applied $(REPAIR_SRC)/applied
+	diff -ruN $(LOWPOWER_SRC) $(REPAIR_SRC) -x applied || true
+
 # The grade's diff against release 1.1's sources, for review
 .PHONY: grade-src grade-diff
 grade-src: $(GRADE_SRC)/applied
@@ -507,6 +579,17 @@ $(ANTENNA_LEF_133LP): $(ppm_channel_133lp_DIR)/final.odb $(call abstract_dir,ppm
 .PHONY: abstract-antenna-ppm_channel_133lp
 abstract-antenna-ppm_channel_133lp: $(ANTENNA_LEF_133LP)
 
+# PARTITION ANTENNA VIEW OF RELEASE 1.4
+ANTENNA_LEF_133FIX = $(ppm_channel_133fix_DIR)/abstract_antenna/ppm_channel.lef
+
+$(ANTENNA_LEF_133FIX): $(ppm_channel_133fix_DIR)/final.odb $(call abstract_dir,ppm_channel_133fix)/ppm_channel.lef $(ppm_channel_133fix_LEFS) scripts/antenna_lef.tcl
+	mkdir -p $(dir $@)
+	ANTENNA_DB=$< ANTENNA_LEF=$(call abstract_dir,ppm_channel_133fix)/ppm_channel.lef ANTENNA_OUT=$@ ANTENNA_CELL_LEFS="$(ppm_channel_133fix_LEFS)" \
+	  $(OPENROAD) scripts/antenna_lef.tcl 2>&1 | tee $(ppm_channel_133fix_DIR)/logs/12_abstract_antenna.log
+
+.PHONY: abstract-antenna-ppm_channel_133fix
+abstract-antenna-ppm_channel_133fix: $(ANTENNA_LEF_133FIX)
+
 # RELEASE 1.1 OUTLINE
 # The grade top's [frozen] start: release 1.1's die, core, rows, macros and
 # pins, written from its final database into a committed DEF (make
@@ -527,6 +610,12 @@ $(LOWPOWER_OUTLINE_DB): $(GRADE_OUTLINE) scripts/outline_odb.tcl $(cygnus_ppm_13
 	mkdir -p $(dir $@)
 	OUTLINE_DEF=$(GRADE_OUTLINE) OUTLINE_LEFS="$(cygnus_ppm_133lp_LEFS)" OUTLINE_DB=$@ $(OPENROAD) scripts/outline_odb.tcl
 
+# Release 1.4 reads it with its own partition's abstract.
+REPAIR_OUTLINE_DB = $(GRADE_DIR)/cygnus_ppm_11_outline_133fix.odb
+$(REPAIR_OUTLINE_DB): $(GRADE_OUTLINE) scripts/outline_odb.tcl $(cygnus_ppm_133fix_LEFS)
+	mkdir -p $(dir $@)
+	OUTLINE_DEF=$(GRADE_OUTLINE) OUTLINE_LEFS="$(cygnus_ppm_133fix_LEFS)" OUTLINE_DB=$@ $(OPENROAD) scripts/outline_odb.tcl
+
 # GRADE BUILD
 .PHONY: grade
 grade: grade-reference-synth $(GRADE_OUTLINE_DB) place-ppm_channel_133 gds-ppm_channel_133 abstract-ppm_channel_133 \
@@ -537,17 +626,24 @@ grade: grade-reference-synth $(GRADE_OUTLINE_DB) place-ppm_channel_133 gds-ppm_c
 lowpower: lowpower-src $(LOWPOWER_OUTLINE_DB) place-ppm_channel_133lp gds-ppm_channel_133lp abstract-ppm_channel_133lp \
   abstract-antenna-ppm_channel_133lp place-cygnus_ppm_133lp gds-cygnus_ppm_133lp
 
+# RELEASE 1.4 BUILD
+.PHONY: repair
+repair: repair-src $(REPAIR_OUTLINE_DB) place-ppm_channel_133fix gds-ppm_channel_133fix abstract-ppm_channel_133fix \
+  abstract-antenna-ppm_channel_133fix place-cygnus_ppm_133fix gds-cygnus_ppm_133fix
+
 # CI GATE
 # Flow of the partition through global placement, then the gates on its
 # database: unconstrained endpoints, constraints that match nothing, illegal
 # macros and unconnected supplies.
-.PHONY: ci-place ci-place-133 ci-place-133lp
+.PHONY: ci-place ci-place-133 ci-place-133lp ci-place-133fix
 ci-place: $(ppm_channel_DIR)/5_gpl.odb
 	$(ppm_channel_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_DIR)/logs/ci_gates.log
 ci-place-133: $(ppm_channel_133_DIR)/5_gpl.odb
 	$(ppm_channel_133_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133_DIR)/logs/ci_gates.log
 ci-place-133lp: $(ppm_channel_133lp_DIR)/5_gpl.odb
 	$(ppm_channel_133lp_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133lp_DIR)/logs/ci_gates.log
+ci-place-133fix: $(ppm_channel_133fix_DIR)/5_gpl.odb
+	$(ppm_channel_133fix_ENV) $(OPENROAD) $(SCRIPTS)/ci_gates.tcl 2>&1 | tee $(ppm_channel_133fix_DIR)/logs/ci_gates.log
 
 .PHONY: all
 all: place-ppm_channel gds-ppm_channel abstract-ppm_channel place-cygnus_ppm gds-cygnus_ppm
@@ -567,19 +663,21 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 FLAT_EXCERPTS ?=
 RELEASE ?= all
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 ifeq ($(RELEASE),all)
 signoff:
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3
+	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 else ifeq ($(RELEASE),1.1)
 signoff: signoff-1.1
 else ifeq ($(RELEASE),1.2)
 signoff: signoff-1.2
 else ifeq ($(RELEASE),1.3)
 signoff: signoff-1.3
+else ifeq ($(RELEASE),1.4)
+signoff: signoff-1.4
 else
 signoff:
-	@echo "RELEASE must be 1.1, 1.2, 1.3 or all, not $(RELEASE)"; exit 1
+	@echo "RELEASE must be 1.1, 1.2, 1.3, 1.4 or all, not $(RELEASE)"; exit 1
 endif
 
 signoff-1.1: all eco
@@ -593,7 +691,7 @@ signoff-1.1: all eco
 	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel/report.json \
 	  --top $(SIGNOFF_OUT)/cygnus_ppm/report.json; \
 	for db in $(ppm_channel_DIR)/final.odb $(cygnus_ppm_DIR)/final.odb; do \
-	  run env FLOORPLAN_DB=$$db openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	  run env FLOORPLAN_DB=$$db FLOORPLAN_PARTITION_CHAINS=$(ppm_channel_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	done; \
 	run scripts/check_tm2_spacing.py $(cygnus_ppm_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) scripts/antenna_strict.sh $(cygnus_ppm_DIR)/final.gds cygnus_ppm; \
@@ -605,7 +703,7 @@ signoff-1.1: all eco
 	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_eco); \
 	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel/report.json \
 	  --top $(SIGNOFF_OUT)/cygnus_ppm_eco/report.json --top-name cygnus_ppm_eco; \
-	run env FLOORPLAN_DB=$(ECO_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run env FLOORPLAN_DB=$(ECO_DIR)/final.odb FLOORPLAN_PARTITION_CHAINS=$(ppm_channel_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run scripts/check_tm2_spacing.py $(ECO_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_eco scripts/antenna_strict.sh $(ECO_DIR)/final.gds cygnus_ppm; \
 	echo "signoff 1.1: $$failed step(s) failed"; \
@@ -629,7 +727,7 @@ signoff-1.2: grade
 	run env FLOORPLAN_DB=$(ppm_channel_133_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133_SETTINGS) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run env FLOORPLAN_DB=$(cygnus_ppm_133_DIR)/final.odb FLOORPLAN_SETTINGS=$(cygnus_ppm_133_SETTINGS) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	  FLOORPLAN_PARTITION_CHAINS=$(ppm_channel_133_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run scripts/check_tm2_spacing.py $(cygnus_ppm_133_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_133 scripts/antenna_strict.sh $(cygnus_ppm_133_DIR)/final.gds cygnus_ppm; \
 	echo "signoff 1.2: $$failed step(s) failed"; \
@@ -656,7 +754,7 @@ signoff-1.3: lowpower
 	run env FLOORPLAN_DB=$(ppm_channel_133lp_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133lp_SETTINGS) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run env FLOORPLAN_DB=$(cygnus_ppm_133lp_DIR)/final.odb FLOORPLAN_SETTINGS=$(cygnus_ppm_133lp_SETTINGS) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	  FLOORPLAN_PARTITION_CHAINS=$(ppm_channel_133lp_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
 	run scripts/check_tm2_spacing.py $(cygnus_ppm_133lp_DIR)/final.gds; \
 	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_133lp scripts/antenna_strict.sh $(cygnus_ppm_133lp_DIR)/final.gds cygnus_ppm; \
 	run scripts/check_clock_slew.sh --odb $(ppm_channel_133lp_DIR)/final.odb --spef-dir $(SIGNOFF_OUT)/ppm_channel_133lp/parasitics \
@@ -666,6 +764,38 @@ signoff-1.3: lowpower
 	  --sdc-func $(cygnus_ppm_133lp_SDC) --sdc-shift constraints/cygnus_ppm_133lp_shift.sdc $(CLOCK_SLEW_BOUNDS) --views $(call abstract_dir,ppm_channel_133lp) \
 	  --threads $(THREADS) --out build/checks/clock_slew_cygnus_ppm_133lp; \
 	echo "signoff 1.3: $$failed step(s) failed"; \
+	test $$failed -eq 0
+
+# Release 1.4: both repaired levels, the project's own checks on its top, the
+# clock-slew check on both levels, and the repair's two tests.
+signoff-1.4: repair
+	@failed=0; \
+	run() { echo "=== $$*"; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	run signoff run signoff/ppm_channel_133fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ppm_channel_133fix; \
+	run signoff run signoff/cygnus_ppm_133fix.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cygnus_ppm_133fix; \
+	run env XPROP_DESIGN=designs/cygnus_ppm_133fix.json XPROP_BENCH=$(REPAIR_SRC)/tb/cygnus_ppm_xprop_tb.v \
+	  XPROP_DIR=build/xprop_133fix scripts/run_xprop.sh; \
+	run env SKEW_DIR=build/checks/reset_skew_133fix scripts/reset_skew.sh; \
+	run scripts/long_pulse.sh $(REPAIR_SRC) build/checks/long_pulse_133fix; \
+	run env SCAN_DIR=build/checks/scan_133fix scripts/scan_shift.sh $(ppm_channel_133fix_DIR)/final.odb $(cygnus_ppm_133fix_DIR)/final.odb; \
+	run scripts/flat_timing.sh --signoff $(SIGNOFF_OUT) --partition ppm_channel_133fix --top cygnus_ppm_133fix \
+	  --func-sdc $(cygnus_ppm_133fix_SDC) --shift-sdc constraints/cygnus_ppm_133fix_shift.sdc --out build/checks/flat_133fix \
+	  $(if $(FLAT_EXCERPTS),--excerpts $(FLAT_EXCERPTS)/cygnus_ppm_133fix); \
+	run scripts/check_ir_levels.py --partition $(SIGNOFF_OUT)/ppm_channel_133fix/report.json --partition-name ppm_channel_133fix \
+	  --top $(SIGNOFF_OUT)/cygnus_ppm_133fix/report.json --top-name cygnus_ppm_133fix; \
+	run env FLOORPLAN_DB=$(ppm_channel_133fix_DIR)/final.odb FLOORPLAN_SETTINGS=$(ppm_channel_133fix_SETTINGS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run env FLOORPLAN_DB=$(cygnus_ppm_133fix_DIR)/final.odb FLOORPLAN_SETTINGS=$(cygnus_ppm_133fix_SETTINGS) \
+	  FLOORPLAN_PARTITION_CHAINS=$(ppm_channel_133fix_DIR)/final.odb openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
+	run scripts/check_tm2_spacing.py $(cygnus_ppm_133fix_DIR)/final.gds; \
+	run env ANTENNA_THREADS=$(THREADS) ANTENNA_DIR=build/checks/antenna_133fix scripts/antenna_strict.sh $(cygnus_ppm_133fix_DIR)/final.gds cygnus_ppm; \
+	run scripts/check_clock_slew.sh --odb $(ppm_channel_133fix_DIR)/final.odb --spef-dir $(SIGNOFF_OUT)/ppm_channel_133fix/parasitics \
+	  --sdc-func $(ppm_channel_133fix_SDC) --sdc-shift constraints/ppm_channel_133fix_shift.sdc $(CLOCK_SLEW_BOUNDS) --threads $(THREADS) \
+	  --out build/checks/clock_slew_ppm_channel_133fix; \
+	run scripts/check_clock_slew.sh --odb $(cygnus_ppm_133fix_DIR)/final.odb --spef-dir $(SIGNOFF_OUT)/cygnus_ppm_133fix/parasitics \
+	  --sdc-func $(cygnus_ppm_133fix_SDC) --sdc-shift constraints/cygnus_ppm_133fix_shift.sdc $(CLOCK_SLEW_BOUNDS) --views $(call abstract_dir,ppm_channel_133fix) \
+	  --threads $(THREADS) --out build/checks/clock_slew_cygnus_ppm_133fix; \
+	echo "signoff 1.4: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
 # HANDOFF
@@ -709,7 +839,7 @@ $(eval $(call HANDOFF_RULES,ppm_channel))
 $(eval $(call HANDOFF_RULES,cygnus_ppm))
 
 .PHONY: handoff handoff-1.1
-handoff: handoff-1.1 handoff-1.2 handoff-1.3
+handoff: handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
 handoff-1.1: $(call handoff_views,ppm_channel) $(call handoff_views,cygnus_ppm)
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@stat -c '%12s  %n' $^
@@ -783,6 +913,41 @@ handoff-1.3: $(call handoff_13_views,ppm_channel) $(call handoff_13_views,cygnus
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@stat -c '%12s  %n' $^
 
+# Release 1.4 hands off the repaired levels, under the modules' names, in
+# a folder of its own.
+HANDOFF_14_DIR = build/handoff_1.4
+handoff_14_views = $(addprefix $(HANDOFF_14_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF_14_PARTITION = $(foreach corner,slow typ fast,$(HANDOFF_14_DIR)/ppm_channel/ppm_channel_$(corner).lib) \
+  $(HANDOFF_14_DIR)/ppm_channel/ppm_channel.lef
+
+# $(1) module, $(2) the release's level
+define HANDOFF_14_RULES
+$(1)_HANDOFF_14_INPUTS = $$($(2)_DIR)/final.odb $$($(2)_DIR)/final.gds $$($(2)_CONSTRAINTS) \
+  constraints/$(2)_shift.sdc $$(wildcard $$(SIGNOFF_OUT)/$(2)/report.json) \
+  signoff/$(2).toml scripts/handoff.sh scripts/handoff.tcl scripts/antenna_lef.tcl
+
+$$(HANDOFF_14_DIR)/stamps/$(1).sha: $$(if $$(filter cygnus_ppm,$(1)),$$(HANDOFF_14_PARTITION)) FORCE
+	@for file in $$($(1)_HANDOFF_14_INPUTS); do \
+	  test -s $$$$file || { echo "handoff: $$$$file is missing or empty"; exit 1; }; done
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_HANDOFF_14_INPUTS),$$($(2)_SETTINGS),VIEWS PLACEMENT REPAIR)
+
+$$(call handoff_14_views,$(1)) &: $$(HANDOFF_14_DIR)/stamps/$(1).sha
+	THREADS=$$(THREADS) LEVEL_DIR=$$($(2)_DIR) SIGNOFF_OUT=$$(SIGNOFF_OUT) HANDOFF_DIR=$$(HANDOFF_14_DIR) \
+	  SIGNOFF_NAME=$(2) HANDOFF_LEVEL_SETTINGS=$$($(2)_SETTINGS) HANDOFF_FUNC_SDC=$$($(2)_SDC) \
+	  HANDOFF_SHIFT_SDC=constraints/$(2)_shift.sdc \
+	  HANDOFF_SOURCES="flow/scripts_133 flow/scripts_133lp flow/scripts_133fix grade133 grade133lp grade133fix designs/$(2).json" \
+	  scripts/handoff.sh $(1) 2>&1 | tee $$(HANDOFF_14_DIR)/logs/$(1).log
+endef
+
+$(eval $(call HANDOFF_14_RULES,ppm_channel,ppm_channel_133fix))
+$(eval $(call HANDOFF_14_RULES,cygnus_ppm,cygnus_ppm_133fix))
+
+.PHONY: handoff-1.4
+handoff-1.4: $(call handoff_14_views,ppm_channel) $(call handoff_14_views,cygnus_ppm)
+	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@stat -c '%12s  %n' $^
+
 # MANIFEST AND PIN PLAN
 # make handoff-manifest HANDOFF_RUN=NAME records the views of the named run.
 HANDOFF_RUN ?=
@@ -792,6 +957,7 @@ handoff-manifest: handoff
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest.rst $(HANDOFF_DIR)
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.2.rst $(HANDOFF_133_DIR)
 	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.3.rst $(HANDOFF_13_DIR)
+	scripts/manifest.py --run $(HANDOFF_RUN) --out runs/handoff_manifest_1.4.rst $(HANDOFF_14_DIR)
 
 pin-plan:
 	openroad -no_init -no_splash -threads $(THREADS) -exit scripts/pin_plan.tcl

@@ -1,6 +1,7 @@
 # FLOORPLAN_DB=build/LEVEL/6_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # Exits 1 on a failed item and 2 when the database or the flow's settings can't be read. The settings are the level's
-# own in flow/, or the file named in FLOORPLAN_SETTINGS.
+# own in flow/, or the file named in FLOORPLAN_SETTINGS. A top whose scan chains pass partitions also needs
+# FLOORPLAN_PARTITION_CHAINS, the partition's database or the chain file written from it (scan_balance).
 
 set failures 0
 
@@ -182,6 +183,91 @@ proc chain_sinks {net depth} {
   return $found
 }
 
+# One chain from its scan_in port: {length partitions clocks end}, where partitions lists {instance chain} for each
+# partition chain passed. Flops are marked in the dict named by flops_name.
+proc trace_chain {bterm flops_name} {
+  upvar $flops_name flops
+  set clocks {}
+  set length 0
+  set partitions {}
+  set net [$bterm getNet]
+  set end ""
+  for {set step 0} {$step < 200000} {incr step} {
+    set sinks [chain_sinks $net 0]
+    if {[llength $sinks] != 1} {
+      set end "[llength $sinks] chain sinks after $length flops"
+      break
+    }
+    lassign [lindex $sinks 0] kind object
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    } elseif {$kind eq "flop"} {
+      set name [$object getName]
+      if {[dict get $flops $name]} {
+        set end "$name reached twice"
+        break
+      }
+      dict set flops $name 1
+      incr length
+      lappend clocks [clock_source [$object findITerm CLK]]
+      set net [[$object findITerm Q] getNet]
+    } else {
+      set inst [$object getInst]
+      set pin [[$object getMTerm] getName]
+      if {![regexp {^scan_in\[([0-9]+)\]$} $pin -> inner]} {
+        set end "[$inst getName] $pin"
+        break
+      }
+      lappend clocks [clock_source [$inst findITerm clk]]
+      lappend partitions [list [$inst getName] $inner]
+      set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
+    }
+  }
+  if {$end eq ""} { set end "no end after $step steps" }
+  return [list $length $partitions [lsort -unique $clocks] $end]
+}
+
+# Registers on each chain of a partition, by chain index, from its database (.odb) or from the chain file written from
+# it, which sets scan_partition_chains.
+proc partition_chain_lengths {source} {
+  if {![file isfile $source]} { error "no file $source" }
+  if {[file extension $source] eq ".odb"} {
+    set db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $db $source} message]} { error "$source cannot be read: $message" }
+    set chip [$db getChip]
+    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} { error "$source holds no block" }
+    set block [$chip getBlock]
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 }
+    }
+    set count 0
+    while {[set bterm [$block findBTerm "scan_in\[$count\]"]] ne "NULL"} {
+      lassign [trace_chain $bterm flops] length partitions clocks end
+      if {$end ne "scan_out\[$count\]"} { error "partition chain $count in $source ends at $end" }
+      if {[llength $partitions]} { error "partition chain $count in $source passes a partition of its own" }
+      lappend lengths $length
+      incr count
+    }
+    odb::dbDatabase_destroy $db
+  } else {
+    set reader [interp create -safe]
+    set stream [open $source]
+    set text [read $stream]
+    close $stream
+    if {[catch {$reader eval $text} message]} { error "$source cannot be read: $message" }
+    if {![$reader eval {info exists scan_partition_chains}]} { error "$source sets no scan_partition_chains" }
+    set lengths [$reader eval {set scan_partition_chains}]
+    interp delete $reader
+  }
+  if {![info exists lengths] || ![llength $lengths]} { error "$source gives no partition chain" }
+  foreach length $lengths {
+    if {![string is integer -strict $length] || $length < 1} { error "$source gives a partition chain of '$length' registers" }
+  }
+  return $lengths
+}
+
 if {[catch {
   # DATABASE AND SETTINGS
   if {![info exists ::env(FLOORPLAN_DB)]} { error "FLOORPLAN_DB names no database" }
@@ -361,46 +447,16 @@ if {[catch {
   set chains 0
   set chain_text {}
   set chain_faults {}
+  set traced {}
   foreach bterm $signal_ports {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
     incr chains
-    set clocks {}
-    set length 0
-    set segments 0
-    set net [$bterm getNet]
-    set end ""
-    for {set step 0} {$step < 200000} {incr step} {
-      set sinks [chain_sinks $net 0]
-      if {[llength $sinks] != 1} {
-        set end "[llength $sinks] chain sinks after $length flops"
-        break
-      }
-      lassign [lindex $sinks 0] kind object
-      if {$kind eq "port"} {
-        set end [$object getName]
-        break
-      } elseif {$kind eq "flop"} {
-        set name [$object getName]
-        if {[dict get $scan_flops $name]} {
-          set end "$name reached twice"
-          break
-        }
-        dict set scan_flops $name 1
-        incr length
-        lappend clocks [clock_source [$object findITerm CLK]]
-        set net [[$object findITerm Q] getNet]
-      } else {
-        set inst [$object getInst]
-        set out_pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
-        lappend clocks [clock_source [$inst findITerm clk]]
-        incr segments
-        set net [[$inst findITerm $out_pin] getNet]
-      }
-    }
-    set clocks [lsort -unique $clocks]
+    lassign [trace_chain $bterm scan_flops] length passed clocks end
+    set segments [llength $passed]
     lappend chain_text "$index: $length flops[expr {$segments ? " and $segments partition chains" : ""}] on [join $clocks /]"
     if {$end ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at $end" }
     if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk pclk}} { lappend chain_faults "chain $index on clocks {$clocks}" }
+    lappend traced [list $index $length $passed [join $clocks /] [expr {$end eq "scan_out\[$index\]"}]]
   }
   set expected [expr {$level eq "ppm_channel" ? 2 : 6}]
   set unstitched [llength [lsearch -all [dict values $scan_flops] 0]]
@@ -408,6 +464,59 @@ if {[catch {
   if {$unstitched} { lappend chain_faults "$unstitched scan flops on no chain" }
   result [expr {$chains == $expected && [llength $chain_faults] == 0}] scan_chains \
     "$chains chains (wants $expected) over [dict size $scan_flops] scan flops; [join $chain_text {, }][expr {[llength $chain_faults] ? "; [join $chain_faults {; }]" : ""}]"
+
+  # SCAN BALANCE
+  # The chains of one clock differ by one register at most, a partition chain on a chain counting with its own
+  # registers. A top whose chains pass partitions takes their lengths from FLOORPLAN_PARTITION_CHAINS, which names the
+  # partition's database or the chain file written from it, and fails without them.
+  set partition_lengths {}
+  set balance_faults {}
+  if {[llength [concat {*}[lmap chain $traced {lindex $chain 2}]]]} {
+    if {![info exists ::env(FLOORPLAN_PARTITION_CHAINS)] || $::env(FLOORPLAN_PARTITION_CHAINS) eq ""} {
+      lappend balance_faults "chains pass partitions and FLOORPLAN_PARTITION_CHAINS gives no partition chain lengths"
+    } elseif {[catch {partition_chain_lengths $::env(FLOORPLAN_PARTITION_CHAINS)} message]} {
+      lappend balance_faults $message
+    } else {
+      set partition_lengths $message
+    }
+  }
+  set groups {}
+  foreach chain [lsort -integer -index 0 $traced] {
+    lassign $chain index length passed clock complete
+    if {!$complete} {
+      lappend balance_faults "chain $index is not traced to scan_out\[$index\]"
+      continue
+    }
+    set total $length
+    set parts {}
+    foreach entry $passed {
+      lassign $entry inst inner
+      if {$inner >= [llength $partition_lengths]} {
+        set fault "no length for partition chain $inner"
+        if {[llength $partition_lengths] && $fault ni $balance_faults} { lappend balance_faults $fault }
+        set total ""
+        break
+      }
+      incr total [lindex $partition_lengths $inner]
+      lappend parts [lindex $partition_lengths $inner]
+    }
+    dict lappend groups $clock [list $index $total [expr {$total ne "" && [llength $parts] ? "$length + [join $parts { + }]" : ""}]]
+  }
+  set balance_text {}
+  dict for {clock members} $groups {
+    set totals [lsearch -all -inline -not -exact [lmap member $members {lindex $member 1}] ""]
+    set spread [expr {[llength $totals] ? [tcl::mathfunc::max {*}$totals] - [tcl::mathfunc::min {*}$totals] : 0}]
+    set entries {}
+    foreach member $members {
+      lassign $member index total sum
+      lappend entries "$index: [expr {$total eq "" ? "unknown" : $total}][expr {$sum ne "" ? " ($sum)" : ""}]"
+    }
+    lappend balance_text "$clock [join $entries {, }], spread $spread"
+    if {$spread > 1} { lappend balance_faults "$clock chains differ by $spread registers" }
+  }
+  if {![dict size $groups] && ![llength $balance_faults]} { lappend balance_faults "no chain to compare" }
+  result [expr {[llength $balance_faults] == 0}] scan_balance \
+    "registers by chain, at most 1 apart on one clock: [expr {[llength $balance_text] ? [join $balance_text {; }] : {none}}][expr {[llength $balance_faults] ? "; [join $balance_faults {; }]" : ""}]"
 
   # ROUTING LAYERS
   # Signal pins and the flow's pin layers no higher than Metal5.

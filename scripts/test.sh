@@ -82,7 +82,27 @@ grade_steps() {
   step floorplan_ppm_channel_133lp \
     env FLOORPLAN_DB="$LOWPOWER_PARTITION_DIR/5_gpl.odb" FLOORPLAN_SETTINGS=flow/ppm_channel_133lp/settings.tcl \
       openroad -no_init -no_splash -threads "$GRADE_JOBS" -exit scripts/check_floorplan.tcl
+
+  # Release 1.4: the repaired partition's flow through global placement, and
+  # the early checks of both repaired levels.
+  REPAIR_PARTITION_DIR="${ppm_channel_133fix_DIR:-build/ppm_channel_133fix}"
+  REPAIR_TOP_DIR="${cygnus_ppm_133fix_DIR:-build/cygnus_ppm_133fix}"
+  step ci_place_133fix make ci-place-133fix THREADS="$GRADE_JOBS"
+  step abstract_ppm_channel_133fix make abstract-ppm_channel_133fix THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step synth_cygnus_ppm_133fix make synth-cygnus_ppm_133fix THREADS="$GRADE_JOBS" ABSTRACT_STAGE=6_place
+  step early_ppm_channel_133fix \
+    signoff run signoff/ppm_channel_133fix.toml -j "$GRADE_JOBS" --early "$REPAIR_PARTITION_DIR/5_gpl.odb" \
+      --out "$OUT/ppm_channel_133fix.early"
+  step early_cygnus_ppm_133fix \
+    signoff run signoff/cygnus_ppm_133fix.toml -j "$GRADE_JOBS" -D channel_views="$REPAIR_PARTITION_DIR/abstract" \
+      --early "$REPAIR_TOP_DIR/1_synth.v" --out "$OUT/cygnus_ppm_133fix.early"
+  step floorplan_ppm_channel_133fix \
+    env FLOORPLAN_DB="$REPAIR_PARTITION_DIR/5_gpl.odb" FLOORPLAN_SETTINGS=flow/ppm_channel_133fix/settings.tcl \
+      openroad -no_init -no_splash -threads "$GRADE_JOBS" -exit scripts/check_floorplan.tcl
 }
+# The sources of every release, made once before the groups start
+step sources make repair-src
+
 (
   passed=0
   failed=0
@@ -90,6 +110,33 @@ grade_steps() {
   echo "$passed $failed" > "$OUT/grades.count"
 ) > "$OUT/grades.log" 2>&1 &
 grades=$!
+
+# REPAIR TESTS
+# Release 1.4, the repair of release 1.3: both configurations' lock, design
+# and bench, and the repair's two tests on release 1.4 and on release 1.3,
+# where each must show its fault. No step here runs make, so the group runs
+# beside the grades, whose make calls share the source stamps.
+REPAIR_JOBS="${CI_REPAIR_JOBS:-3}"
+repair_steps() {
+  step signoff_ppm_channel_133fix \
+    signoff run signoff/ppm_channel_133fix.toml -j "$REPAIR_JOBS" --only lock,design,bench --out "$OUT/ppm_channel_133fix"
+  step signoff_cygnus_ppm_133fix \
+    signoff run signoff/cygnus_ppm_133fix.toml -j "$REPAIR_JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133fix"
+  step reset_skew env SKEW_DIR="$OUT/reset_skew" scripts/reset_skew.sh
+  step reset_skew_fault_13 \
+    env SKEW_EXPECT=fault SKEW_DIR="$OUT/reset_skew_13" SKEW_DESIGN=designs/cygnus_ppm_133lp.json scripts/reset_skew.sh
+  step long_pulse env THREADS="$REPAIR_JOBS" scripts/long_pulse.sh build/grade133fix/src "$OUT/long_pulse"
+  step long_pulse_fault_13 \
+    env THREADS="$REPAIR_JOBS" LONG_PULSE_EXPECT=fault scripts/long_pulse.sh build/grade133lp/src "$OUT/long_pulse_13" \
+      build/grade133fix/src/tb/cygnus_ppm_long_pulse_tb.sv
+}
+(
+  passed=0
+  failed=0
+  repair_steps
+  echo "$passed $failed" > "$OUT/repair.count"
+) > "$OUT/repair.log" 2>&1 &
+repair=$!
 
 step signoff_ppm_channel \
   signoff run signoff/ppm_channel.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out "$OUT/ppm_channel"
@@ -129,6 +176,17 @@ if [ -s "$OUT/grades.count" ]; then
   failed=$((failed + grade_failed))
 else
   echo "FAIL  grades: the group ended without its count"
+  failed=$((failed + 1))
+fi
+
+wait $repair
+cat "$OUT/repair.log"
+if [ -s "$OUT/repair.count" ]; then
+  read repair_passed repair_failed < "$OUT/repair.count"
+  passed=$((passed + repair_passed))
+  failed=$((failed + repair_failed))
+else
+  echo "FAIL  repair: the group ended without its count"
   failed=$((failed + 1))
 fi
 
