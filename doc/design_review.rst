@@ -76,9 +76,9 @@ The plan was read before design work, one kind of fault at a time (ordinary oper
    * - S1
      - A reset of one domain alone clears its toggle; the change crosses a two-flop synchronizer while the synchronized reset crosses another, and if the reset arrives a cycle late the other side takes the toggle change for an acknowledge (a lost write reported as done) or a new request (a held write repeated).
      - high
-     - The cross-domain reset asserts asynchronously and clears the other side's toggle, toggle synchronizer and last-seen register together, so no toggle edge can cross ahead of it; on release every compared value is 0 on both sides.
-     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``: reset in each cycle of a transfer, random one-cycle offsets
-     - closed
+     - In releases 1.0 to 1.3 the cross-domain reset asserts asynchronously and clears the other side's toggle, toggle synchronizer and last-seen register together. That does not hold when the two compared registers leave reset at different instants (D1). In release 1.4 the other domain's reset reaches the compared registers only as synchronized data, ahead of the toggle that it clears (specification, *Clocks, modes and resets*).
+     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``: reset in each cycle of a transfer, random one-cycle offsets, which clear both compared registers in the same time step; the reset-skew bench (``scripts/reset_skew.sh``), which clears them 100 ps apart and fails on release 1.3 (rs01)
+     - closed in release 1.4, open in releases 1.0 to 1.3
    * - S2
      - A pulse already above threshold when the gate opens and still above it when the gate closes has no defined start, end or count; a detector that waits for a falling crossing leaves it open and ``chan_idle`` low.
      - medium
@@ -285,3 +285,37 @@ Rows P1 to P4 are the reading of release 1.3, the power recovery of the 133 MHz 
      - Recorded why they differ (specification, *Power recovery*): the budget views hold each partition pin to its budget, which the flow must meet, and their hold side puts a launch with no clock-to-output at the pin. The flow keeps them; sign-off and flat timing judge the real paths.
      - The top's flow again reads the four scan joints about 0.12 ns short at fast, and sign-off and flat timing pass them (hold +0.042 ns flat at fast, so11)
      - closed, the difference recorded
+
+Release 1.4
+-----------
+
+Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 27 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D1
+     - A reset of one domain alone clears the other side's toggle synchronizer and last-seen register asynchronously, and registers of the other reset keep sampling their XOR. If the two leave reset at different instants, a ``clk`` edge between them starts an access with the held word or a partly cleared one and no transfer running, and a ``pclk`` edge between them ends a waiting read with cleared data and no ``apb_pslverr``.
+     - high
+     - The compared registers of each side are reset by that side's reset alone. On the ``clk`` side ``presetn`` arrives through ``pclk_live``, which falls no later than the toggle that ``presetn`` clears can pass its three registers, and while it is low nothing is accepted. On the ``pclk`` side a toggle cleared by ``rst_n`` arrives like an answer with the error flag reset to 1. ``presetn`` no longer clears the held request word.
+     - ``scripts/reset_skew.sh``: presetn or rst_n alone 50 ps before an edge, one compared register cleared 100 ps after the other, both orders; 8 errors on release 1.3 (an access to address 0 with no transfer, and a pending read ending without ``apb_pslverr``), none on release 1.4 (rs01)
+     - closed
+   * - D2
+     - The pulse age is 25 bits and wraps, so a pulse longer than 2^25 cycles, which chained windows or a signal held above ``THRESH_LOW`` allow, gets a descriptor stamp exactly 2^25 cycles late.
+     - high
+     - The age is 48 bits in the detector and the engine; a pulse that waits in the queue is younger than 2^7 cycles, so the queue keeps 25 bits. The upper 23 bits reach the top on ``pulse_data[22:0]`` in the cycle before ``pulse_valid``, so the partition keeps its pins, and the top subtracts the age over all 48 bits of the stamp.
+     - ``scripts/long_pulse.sh``: one pulse of 2^25 + 4,000 to 8,000 cycles in all four channels at the top's ports (lg01); the partition bench checks all 48 bits of the age
+     - closed
+   * - D3
+     - The top's scan stitching takes the partition's chain length from a constant of release 1.0 (1,679) instead of the partition being assembled, so release 1.3's five ``clk`` chains hold 1,742 and 1,774 registers instead of 1,748 or 1,749.
+     - medium
+     - The top's scan stage reads the chain lengths of the partition being assembled, written from its database beside its abstract, and the floorplan and scan check fails when the five ``clk`` chains differ by more than one register.
+     - ``scripts/check_floorplan.tcl`` on release 1.3's top (fails) and release 1.4's top (sc01)
+     - closed

@@ -199,7 +199,9 @@ All signal ports are synchronous to ``clk``. Inputs are registered at the partit
      - Peak minus top, dB code
    * - 24:0
      - ``age``
-     - Cycles from the slot in which the pulse's first sample was at the partition's sample pins to the cycle in which ``pulse_valid`` is high
+     - Bits 24:0 of the cycles from the slot in which the pulse's first sample was at the partition's sample pins to the cycle in which ``pulse_valid`` is high
+
+The age is 48 bits in release 1.4. In the cycle before ``pulse_valid``, ``pulse_data[22:0]`` carries its bits 47:25 and bits 73:23 hold; in every other cycle without ``pulse_valid``, ``pulse_data`` holds. In releases 1.0 to 1.3 the age is 25 bits and ``pulse_data`` holds in every cycle without ``pulse_valid``.
 
 Inside the partition a slot counts as gated only when ``sample_gate`` and ``acq_active`` are both 1; the top never opens the gate outside an acquisition.
 
@@ -210,7 +212,7 @@ Partition behaviour at its ports
 
 The partition is delivered as a hardened block of its own, so its behaviour is given here for every sequence its ports allow, not only for what the top sends. Cycle t below is the cycle in which a slot is at the partition's pins. The partition's own testbench checks every statement of this section.
 
-**Trace and pulses.** ``trace_valid`` in cycle t + 6 equals ``sample_valid`` of slot t, and ``trace_data`` holds the last corrected sample while ``trace_valid`` is 0. A pulse enters the fit engine in its end slot when the engine is free and the queue empty, else in the slot in which the engine takes it from the queue. ``pulse_valid`` is high exactly 25 cycles after the slot in which the pulse entered the engine. ``pulse_data`` holds the last pulse's fields until the next ``pulse_valid``.
+**Trace and pulses.** ``trace_valid`` in cycle t + 6 equals ``sample_valid`` of slot t, and ``trace_data`` holds the last corrected sample while ``trace_valid`` is 0. A pulse enters the fit engine in its end slot when the engine is free and the queue empty, else in the slot in which the engine takes it from the queue. ``pulse_valid`` is high exactly 25 cycles after the slot in which the pulse entered the engine. ``pulse_data`` holds the last pulse's fields until the next ``pulse_valid``, but for bits 22:0 in the cycle before it in release 1.4 (see the fields above).
 
 **Acquisitions and the queue.** At the partition an acquisition is a run of slots with ``acq_active`` 1, and qualification starts afresh in each one. A single slot with ``acq_active`` 0 therefore ends an open pulse and lets the next pulse qualify on its 8 samples alone. The queue holds two pulses. A qualified pulse that ends while the engine is busy and both entries are taken is dropped and counted in ``DROPPED``. The density rule keeps the queue from filling as long as ``acq_active`` rises only while the partition is idle, which the top ensures, because it accepts ``START`` only while every ``chan_idle`` is 1 and no acquisition runs. Without that, 8-sample pulses in acquisitions 9 slots apart, each ended by the slot with ``acq_active`` 0, fill the queue: from an idle engine the fourth pulse takes the second entry and the sixth is dropped.
 
@@ -332,7 +334,7 @@ The holdoff (release 1.1) only lengthens the span in which triggers are ignored.
 Time stamps
 -----------
 
-A 48-bit counter is 0 while the ``clk`` domain is in reset and counts every cycle after. The time stamp of a slot is the counter's value in the next cycle, when the slot sits in the top's input register, so consecutive slots differ by one and no slot after reset has stamp 0. ``TRIG_TIME`` holds the stamp of the last accepted trigger, and each descriptor holds the stamp of its pulse's first sample. One pulse seen on four lanes at once gets one stamp in all four descriptors.
+A 48-bit counter is 0 while the ``clk`` domain is in reset and counts every cycle after. The time stamp of a slot is the counter's value in the next cycle, when the slot sits in the top's input register, so consecutive slots differ by one and no slot after reset has stamp 0. ``TRIG_TIME`` holds the stamp of the last accepted trigger, and each descriptor holds the stamp of its pulse's first sample, for a pulse of any length. One pulse seen on four lanes at once gets one stamp in all four descriptors. Releases 1.0 to 1.3 give a pulse longer than 2^25 cycles a stamp 2^25 cycles late.
 
 Trace
 -----
@@ -604,4 +606,4 @@ Resets
 Scan
 ----
 
-``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register directly. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers each and chain 5 holds 92, so a full load takes 1,765 shift cycles.
+``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register directly. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers each and chain 5 holds 92, so a full load takes 1,765 shift cycles. In release 1.4 chains 0 to 4 hold 1,876 or 1,877 registers each, and a full load takes 1,877 shift cycles.

@@ -54,9 +54,11 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
-Each reset is also synchronized into the other domain. There it asserts asynchronously and clears that side's half of the APB handshake: the toggle, the synchronizer flops that receive the other side's toggle, and the register that remembers the last toggle seen. A reset of one domain alone therefore clears both halves at the same moment. A toggle change needs two edges of the receiving clock to pass its synchronizer, while the clear needs none, so a reset can never be taken for an acknowledge or for a new request. On release both toggles and everything that compares them are 0 in both domains. The ``pclk`` half also watches a synchronized copy of the ``clk`` reset: a transfer that is waiting when it falls ends with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and the register that remembers the last request seen are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, the last-seen register follows the toggle and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer, with the error flag reset to 1. The ``pclk`` half also watches a synchronized copy of the ``clk`` reset (``clk_running``): a transfer that is waiting when it falls ends with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on either path. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
 
-**Minimum reset length.** Each reset must be held low for at least 4 ``pclk`` cycles (80 ns, nearly 10 ``clk`` cycles). Assertion acts at once through the asynchronous clears, so the length is set by release: the other domain's synchronizer must see the reset in at least one of its own edges so that a pending APB transfer is answered with ``apb_pslverr``. Two ``pclk`` edges would be enough; we ask for four to leave margin for the synchronizer's settling and for a tester's edge placement.
+Releases 1.0 to 1.3 clear the other side's synchronizer and last-seen register asynchronously, together with its toggle. The two registers can leave that clear at different instants, and an edge of their clock between the two can start an access with no transfer running or end a waiting transfer with stale data and no error (design review S1). Release 1.4 is built as above.
+
+**Minimum reset length.** Each reset must be held low for at least 4 ``pclk`` cycles (80 ns, nearly 10 ``clk`` cycles). The other domain's synchronizer must see the reset in at least one of its own edges, so that a pending APB transfer is answered with ``apb_pslverr``, and ``pclk_live`` must still be low when the request toggle that ``presetn`` cleared has passed its three registers, at most four ``clk`` edges after ``presetn`` falls. Two ``pclk`` edges would be enough; we ask for four to leave margin for the synchronizers' settling and for a tester's edge placement.
 
 **Reset of one domain alone.** A ``clk`` reset alone stops the acquisition, empties the descriptor FIFO, clears the time stamp and all ``clk`` registers, and starts a clear sweep in every channel (512 cycles) so the histograms start at zero. The ``pclk`` side answers a pending transfer, and every transfer during the reset, with ``apb_pslverr``. A ``pclk`` reset alone abandons a pending transfer and holds ``apb_pready`` low; the acquisition and the descriptor drain go on.
 
@@ -126,7 +128,7 @@ That bound counts the pulse in the engine as waiting. A closer look shows that a
 
 **Pulse histograms.** After the fit, a sequencer adds one count to each of the four histograms (top, droop, overshoot, width, 64 bins each) in the 1P 256x32 SRAM, word ``{h, bin}``. Each read-modify-write reads in one cycle, registers the data at the SRAM pins in the next and writes in the one after, and the four are interleaved as R0 R1 W0 W1 R2 R3 W2 W3, eight cycles a pulse. The engine issues at most one pulse every 16 cycles and the four words of one pulse are in different histograms, so no forwarding is needed.
 
-**Time stamps.** The partition does not know the top's time. It reports each pulse's age: the cycles from the slot in which the first sample was at the partition's pins to the cycle in which ``pulse_valid`` is high. The top captures ``pulse_valid`` into the channel's two-entry input buffer and computes the stamp as it does so, as the current count minus the fixed latency from the sample port to the partition pins minus the age. One pulse seen on four lanes therefore gets one stamp, whatever the round-robin order and drain traffic do afterwards (design review R4).
+**Time stamps.** The partition does not know the top's time. It reports each pulse's age: the cycles from the slot in which the first sample was at the partition's pins to the cycle in which ``pulse_valid`` is high. The age is 48 bits, as wide as the time stamp, so the stamp is exact for a pulse of any length. Its lower 25 bits travel with the pulse on ``pulse_data`` as before, and its upper 23 bits on bits 22:0 of ``pulse_data`` in the cycle before ``pulse_valid``, where the top takes them every cycle. The partition therefore keeps its 74 pins of ``pulse_data``, and the top's wires to them. The detector counts its upper 23 bits on a flag that the lower 25 set a cycle ahead, so that no carry runs through 48 bits in one cycle. A pulse that has to wait in the queue ended within 48 cycles of the end of the pulse before it, which left the engine by then, so its age is below 2^7 and the queue keeps 25 bits as before. A longer pulse always finds the engine free and the queue empty and goes straight in with all 48 bits. The engine holds the upper 23 bits as loaded and a flag that the lower 25 have wrapped, which they can do once in its 16 steps. A pulse has no length limit, since windows chained with ``GATE_DELAY`` = 0 keep the gate open and a signal that stays above ``THRESH_LOW`` keeps one pulse open until ``STOP``. Releases 1.0 to 1.3 carry 25 bits of age and stamp a pulse longer than 2^25 cycles 2^25 cycles late. The top captures ``pulse_valid`` into the channel's two-entry input buffer and computes the stamp as it does so, as the current count minus the fixed latency from the sample port to the partition pins minus the age. One pulse seen on four lanes therefore gets one stamp, whatever the round-robin order and drain traffic do afterwards (design review R4).
 
 Acquisition, drain, clear and readout
 -------------------------------------
@@ -142,7 +144,7 @@ Pulse descriptors are merged round-robin from the four input buffers into the FI
 APB bridge
 ----------
 
-The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` half sees the request through a two-flop synchronizer and one more register, performs the access on the top registers or over a channel's ``cfg_*`` port, stores read data and status, and toggles an acknowledge. The ``pclk`` half sees that the same way and raises ``apb_pready`` for one cycle. The held address, data and result cross as data qualified by the toggles, stable while they cross.
+The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` half sees the request through a two-flop synchronizer and one more register (two in release 1.4, see *Resets*), performs the access on the top registers or over a channel's ``cfg_*`` port, stores read data and status, and toggles an acknowledge. The ``pclk`` half sees that the same way and raises ``apb_pready`` for one cycle. The held address, data and result cross as data qualified by the toggles, stable while they cross.
 
 A transfer starts on ``apb_psel`` while the bridge is idle, whether ``apb_penable`` is already high or not. An access whose setup phase falls while the ``pclk`` half is still in reset is therefore started in its access phase, and ``apb_pready`` stays low until it completes (design review R5).
 
@@ -516,6 +518,19 @@ Every offset is at or above its E at slow. The larger ones come from the last si
 
 **Partition views and the top.** The partition's insertion delay goes into its timing views, and the top balances its partitions against its own registers with it, as in release 1.2. The top's flow still times the partitions against their budget views (finding K4): those views hold each partition pin to its budget, which is what flat timing's budget lines then check at every instance, and their hold side launches at the pin with no clock-to-output at all. At the four scan joints where a partition's ``scan_out[0]`` reaches its own ``scan_in[1]`` through a short top wire, that reads about 0.11 ns of hold short in the flow, while sign-off and flat timing, on the partition's own views, read the real launch and pass. The flow keeps the budget views, and the difference is recorded here.
 
+Repair of release 1.3 (release 1.4)
+-----------------------------------
+
+Release 1.4 is release 1.3 with three defects repaired, laid out again as ``ppm_channel_133fix`` and ``cygnus_ppm_133fix`` with release 1.3's clocks, SRAMs, outline, top ports, pins and pin order, and the partition's pins and pin plan. The RTL, model and bench changes are a patch (``grade133fix/rtl.patch``) that the build applies to a copy of release 1.3's sources; ``make repair-diff`` shows it. Each repair has a test that fails on release 1.3 and passes on release 1.4 (design review, rows D1 to D3).
+
+**APB handshake and the resets.** Built as described under *Clocks, modes and resets*. The ``clk`` half gains three registers: the register behind the request synchronizer and the two of ``pclk_live``. The extra register adds one ``clk`` cycle to the request path, which at 7.5 ns keeps every transfer within the ``pclk`` cycle in which it ended before: a top register takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8, counted at the bridge in the top bench's ``registers``, ``reset_clk``, ``reset_pclk`` and ``reset_both`` runs. The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders: on release 1.3 it sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``, on release 1.4 neither (run rs01).
+
+**Pulse age.** Built as described under *Pulses* (*Time stamps*). The top's capture register takes the upper 23 bits of the age every cycle and, with the pulse, sums the upper 23 bits of the stamp both with and without the carry of the lower 25, so that the capture cycle adds 25 bits and selects, as in release 1.3. The partition gains 48 registers (1,695) and the top 256 (2,502) at synthesis, and the partition's placed utilization is 52.8% against 52.3% in release 1.3. A first build that kept 48 bits in both queue entries placed at 53.3%, over the outline's 52% +- 1 (f01). The long-pulse bench (``scripts/long_pulse.sh``, Verilator) holds one pulse open in all four channels for 2^25 + 6,000 cycles through chained windows and checks ``TRIG_TIME`` at the first three triggers and every descriptor's stamp: on release 1.3 all four stamps are 2^25 cycles late, on release 1.4 all four equal the first trigger's stamp (run lg01).
+
+**Scan.** The top's scan stage takes the partition's chain lengths from ``ppm_channel_scan.tcl``, written beside the partition's abstract by ``scripts/scan_partition_report.tcl``, which traces the partition's chains in the database that the abstract comes from. Each ``clk`` chain of the top gets an equal share of all ``clk`` registers, partition registers counted in, and the floorplan and scan check fails when the chains of one clock differ by more than one register.
+
+**Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after each setup repair and repair again by sizing alone (``repair.tcl``). Stages that repair inside an incremental global route only size again, since removing buffers there crashed the session. The run record f01 gives the builds that led to the release's layout.
+
 Size and FIR_TAPS
 -----------------
 
@@ -685,7 +700,7 @@ The table gives, for each port group, the worst figure over its pins at each pla
 Scan
 ----
 
-Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1, and 1,876 or 1,877 with 1,743 in each partition in release 1.4, so a full load takes 1,877 shift cycles there; releases 1.2 and 1.3 were stitched with release 1.0's partition length and hold 1,742 and 1,774); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
 
 Verification
 ------------
@@ -777,6 +792,8 @@ The queue's second entry, which no input at the top can fill (*Pulses*), is fill
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
+
+**Answer word cleared by rst_n as it is taken (release 1.4).** The answer word and its error flag are ``clk`` registers that ``rst_n`` clears, and the ``pclk`` side takes them two ``pclk`` edges after the answer toggle. If ``rst_n`` falls within the setup time of the ``pclk`` edge that takes a genuine answer, ``apb_prdata`` and ``apb_pslverr`` can take a mix of the answer and the reset values. This is the one place where an asynchronous clear of one domain still changes what a register of the other samples in the same cycle; no register of the handshake's control does. Closing it would need a ``pclk`` cycle of notice of ``rst_n`` before any answer is taken, which would lengthen every transfer. The reset-skew bench does not reach it.
 
 **Hold padding on the pulse-histogram increment.** The partition's worst setup path at sign-off (run so05, +0.261 ns at slow) runs from the pulse-histogram count register ``count[0]`` through the 32-bit saturating increment to ``A_DIN[30]`` of the pulse-histogram SRAM. Three hold-delay cells (sg13g2_dlygate4sd3_1) on it add 2.07 ns at slow. The flow's hold repair inserted them at the clock-tree stage to meet the SRAM's input hold time, which is 0.64 to 0.84 ns at slow on these paths. The table gives the hold slack of the check each one serves with the cell and with its delay set to zero (hold study h01, on sign-off's extraction of so05).
 

@@ -8,6 +8,8 @@ Release 1.2 is the 133 MHz speed grade of release 1.1 (`clk` at 7.5 ns): the sam
 
 Release 1.3 is release 1.2 at lower power (`ppm_channel_133lp` and `cygnus_ppm_133lp`): clock trees sized to their load, clock gates on registers whose enables are low in most cycles, and SRAM read enables only on a read, with release 1.2's function, timing, outline and pins. The workload's power falls from 63.60 to 38.09 mW.
 
+Release 1.4 repairs three defects of release 1.3 (`ppm_channel_133fix` and `cygnus_ppm_133fix`): a reset of one clock domain alone no longer lets the other side of the APB handshake start an access or take an answer, a pulse longer than 2^25 cycles gets its first sample's stamp, and the top's five `clk` scan chains are balanced. Outline, ports, pins and pin order are release 1.3's, which are release 1.1's.
+
 ![Routed top level of release 1.1](runs/cygnus_ppm_eco_route.png)
 
 The routed partition is in `runs/ppm_channel_route.png`, release 1.0's top in `runs/cygnus_ppm_route.png`, and the cells of the ECO in `runs/e01_eco_region.png`. The grade's routed partition and top are in `runs/ppm_channel_133_route.png` and `runs/cygnus_ppm_133_route.png`. Release 1.3's are in `runs/ppm_channel_133lp_route.png` and `runs/cygnus_ppm_133lp_route.png`.
@@ -141,7 +143,8 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
 - Release 1.3: `make lowpower` builds its two levels under `build/ppm_channel_133lp` and `build/cygnus_ppm_133lp` from release 1.2's sources with `grade133lp/rtl.patch` applied to a copy (`make lowpower-diff` prints the changes against release 1.2's sources). `make signoff` now runs the three chains side by side, `make signoff RELEASE=1.3` the new one alone. Release 1.3's chain signs off both levels and runs every own script on its top, and `scripts/check_clock_slew.sh` on both levels. The test command runs release 1.2's and release 1.3's steps in a group of their own beside the released levels' (`CI_GRADE_JOBS` threads, 4 by default); on 7293a25, with `CI_JOBS=6` and `CI_GRADE_JOBS=3` on a machine shared with a flow run, `.ci/run` passed 32 of 32 in 19 minutes from a clean clone with an empty HOME. On 58f5f7d, with the defaults, beside a hand-off run, it passed 32 of 32 in 17 minutes. On 796f692 and ce83e76, with the defaults, it passed 32 of 32 in 16 and 14 minutes.
-- `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone) and `build/handoff_1.3` (`make handoff-1.3`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
+- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`). The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group.
+- `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone), `build/handoff_1.3` (`make handoff-1.3`) and `build/handoff_1.4` (`make handoff-1.4`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
 ## Hand-off
 
@@ -157,8 +160,9 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 | `eco/` | Release 1.1: the patch to the released RTL, model and bench, the new logic against the released netlist, and the ECO stages |
 | `grade133/` | Release 1.2: the grade's RTL patch on release 1.1's sources, and release 1.1's outline and pins (generated by `scripts/outline_def.tcl`) |
 | `grade133lp/` | Release 1.3: the clock gates and SRAM read enables, a patch on release 1.2's sources |
+| `grade133fix/` | Release 1.4: the repair's RTL, bench and test changes, a patch on release 1.3's sources |
 | `constraints/` | SDC by level and mode, and the partition budget file |
-| `flow/`, `Makefile` | ORFS synthesis settings and the project's own Tcl stages after synthesis; the grade's settings in `flow/*_133/` and its own stages in `flow/scripts_133/`, release 1.3's in `flow/*_133lp/` and `flow/scripts_133lp/` |
+| `flow/`, `Makefile` | ORFS synthesis settings and the project's own Tcl stages after synthesis; the grade's settings in `flow/*_133/` and its own stages in `flow/scripts_133/`, release 1.3's in `flow/*_133lp/` and `flow/scripts_133lp/`, release 1.4's in `flow/*_133fix/` and `flow/scripts_133fix/` |
 | `signoff/`, `designs/` | Sign-off configuration and design description of each level and of the ECO top, the specification's limits, and the open items |
 | `scripts/` | The project's own checks of what the sign-off does not measure |
 | `doc/` | Specification, interface, design review, integration notes, pin plan |
