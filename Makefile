@@ -90,7 +90,7 @@ cygnus_ppm_133fix_SCRIPT_place  = flow/scripts_133fix/place.tcl
 cygnus_ppm_133fix_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 cygnus_ppm_133fix_SCRIPT_cts   = flow/scripts_133fix/cts.tcl
 cygnus_ppm_133fix_SCRIPT_grt   = flow/scripts_133fix/grt.tcl
-cygnus_ppm_133fix_SCRIPT_eco   = flow/scripts_133lp/eco.tcl
+cygnus_ppm_133fix_SCRIPT_eco   = flow/scripts_133fix/eco.tcl
 
 # The top is floorplanned from the routed partition's abstract. CI can write
 # it from the placed partition instead (ABSTRACT_STAGE=6_place), which is

@@ -12,7 +12,7 @@ Result
 top                             ``clk`` chains 0 to 4                        check
 ==============================  ===========================================  ==========
 release 1.3 (placed, rebuilt)   1,742, 1,742, 1,742, 1,742, 1,774            FAIL
-release 1.4 (so14)              1,877, 1,877, 1,876, 1,876, 1,876            PASS
+release 1.4 (so14)              1,838, 1,838, 1,838, 1,838, 1,838            PASS
 ==============================  ===========================================  ==========
 
 Release 1.3's line, from the check on a rebuild of its top to placement with the partition placed::
@@ -20,13 +20,13 @@ Release 1.3's line, from the check on a rebuild of its top to placement with the
   FAIL  scan_balance  registers by chain, at most 1 apart on one clock: clk 0: 1742 (95 + 824 + 823), 1: 1742 (95 + 824 + 823),
         2: 1742 (95 + 824 + 823), 3: 1742 (95 + 824 + 823), 4: 1774, spread 32; pclk 5: 92, spread 0; clk chains differ by 32 registers
 
-Release 1.4's scan stage, with the partition's chains of 872 and 871::
+Release 1.4's scan stage, with the partition's chains of 848 and 847::
 
-  Scan chain 0 (clk): 134 flops after 1743 in the partition, 1877 in all
-  Scan chain 2 (clk): 133 flops after 1743 in the partition, 1876 in all
-  Scan chain 4 (clk): 1876 flops
-  Scan clk: 9382 registers, chains of 1876 to 1877
+  Scan: partition ppm_channel chains of 848, 847 registers, from build/ppm_channel_133fix/abstract/ppm_channel_scan.tcl
+  Scan chain 0 (clk): 143 flops after 1695 in the partition, 1838 in all
+  Scan chain 4 (clk): 1838 flops
+  Scan clk: 9190 registers, chains of 1838 to 1838
 
-A full load of release 1.4 takes 1,877 shift cycles. In scratch builds to placement, release 1.0's top passed the check (1,764 x 4 and 1,765) and release 1.2's failed as release 1.3's did. ``make signoff`` runs the check on every top, so the floorplan and scan check of releases 1.2 and 1.3 now fails there, which is their defect.
+A full load of release 1.4 takes 1,838 shift cycles. In scratch builds to placement, release 1.0's top passed the check (1,764 x 4 and 1,765) and release 1.2's failed as release 1.3's did. ``make signoff`` runs the check on every top, so the floorplan and scan check of releases 1.2 and 1.3 now fails there, which is their defect.
 
 The chain-file writer stops on a missing database, an unset variable and a partition copy with one chain cut; the scan stage stops on an unset or missing chain file, a file that sets no lengths, an unclosed brace and a non-numeric length; the check fails without the partition figure, on a missing or unparsed file, a short list and the cut partition (all run). ``scripts/scan_shift.sh`` passed release 1.3's chains, since it allows 2% between chains.

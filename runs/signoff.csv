@@ -35,6 +35,24 @@ cygnus_ppm_133,setup_slack_ns,0.014572
 cygnus_ppm_133,synth_cells,7295
 cygnus_ppm_133,timed_endpoints,14558
 cygnus_ppm_133,wire_length_um,1.35119e+06
+cygnus_ppm_133fix,bench_dropped_pulses,0
+cygnus_ppm_133fix,bench_dropped_samples,0
+cygnus_ppm_133fix,bench_samples_per_cycle,4
+cygnus_ppm_133fix,bench_trace_latency_max,9
+cygnus_ppm_133fix,bench_trace_latency_spread,0
+cygnus_ppm_133fix,cell_area_um2,257594
+cygnus_ppm_133fix,core_area_um2,6.45265e+06
+cygnus_ppm_133fix,die_area_um2,6.45265e+06
+cygnus_ppm_133fix,excepted_endpoints,486
+cygnus_ppm_133fix,exceptions,14
+cygnus_ppm_133fix,hold_slack_ns,0.042593
+cygnus_ppm_133fix,max_delays_ns,27.5
+cygnus_ppm_133fix,period_ns,7.5
+cygnus_ppm_133fix,power_mw,40.1416
+cygnus_ppm_133fix,setup_slack_ns,0.383055
+cygnus_ppm_133fix,synth_cells,8899
+cygnus_ppm_133fix,timed_endpoints,16098
+cygnus_ppm_133fix,wire_length_um,1.42269e+06
 cygnus_ppm_133lp,bench_dropped_pulses,0
 cygnus_ppm_133lp,bench_dropped_samples,0
 cygnus_ppm_133lp,bench_samples_per_cycle,4

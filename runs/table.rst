@@ -476,3 +476,24 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      -
      - 8.140 -> 8.115 mW (trial session)
      - ``dp01_datapath_recovery.rst``
+   * - f06
+     - ppm_channel_133fix
+     - final, ECO stage: release 1.4's partition, queue at 25 bits, upper age bits in the engine
+     - -0.131 (flow); -0.403 (sign-off)
+     - -0.316 (flow)
+     - +0.180 (sign-off)
+     - 0
+     - 0
+     - 52.8% placed
+     - ``f01_repair_builds.rst``
+   * - so14
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - sign-off of the development build and the own scripts: partition fails slack (dB converter), top fails mutants (22 of 30) and levels
+     - -0.403 / +0.383
+     - -1.813 / 0
+     - +0.180 / +0.043
+     - 0
+     - 0
+     - 8.49 mW / 40.14 mW
+     - ``so14_release_14.rst``
+

@@ -86,8 +86,14 @@ reason = "request words held from the pclk edge that toggles the request until t
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_rdata", "response_error"]
+from = ["response_rdata"]
 reason = "response words held from the clk edge that toggles the answer; the pclk side takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_receiver.response_error"]
+to = ["u_apb_bridge.apb_pslverr"]
+reason = "the answer's error flag, held and taken as the response words are; it resets to 1, so synthesis keeps it inverted in a reset-to-0 register and the crossing carries the register's own name"
 
 # SCAN
 [[inserted]]
