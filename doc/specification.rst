@@ -529,7 +529,7 @@ Release 1.4 is release 1.3 with three defects repaired, laid out again as ``ppm_
 
 **Scan.** The top's scan stage takes the partition's chain lengths from ``ppm_channel_scan.tcl``, written beside the partition's abstract by ``scripts/scan_partition_report.tcl``, which traces the partition's chains in the database that the abstract comes from. Each ``clk`` chain of the top gets an equal share of all ``clk`` registers, partition registers counted in, and the floorplan and scan check fails when the chains of one clock differ by more than one register.
 
-**Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after each setup repair and repair again by sizing alone (``repair.tcl``). Stages that repair inside an incremental global route only size again, since removing buffers there crashed the session. The run record f01 gives the builds that led to the release's layout.
+**Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own placement and clock-tree stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after the setup repair and repair again by sizing alone (``repair.tcl``). The global-route stage repairs inside an incremental route, where removing buffers crashed the session, so it only sizes again. The routed stages repair as in release 1.3, but for the top's ECO stage, which repairs without rebuffering since that move stopped it on RSZ-0074. The run record f01 gives the builds that led to the release's layout.
 
 Size and FIR_TAPS
 -----------------
