@@ -39,5 +39,5 @@ Findings:
 - **Stamp adder.** Two adders behind a select, with the carry of the lower bits as the select, were merged by synthesis into one, which chained the carry through all 48 bits: 43 cells on the path against 25 in release 1.3, and a bitwise increment in their place was folded back the same way (f02, f03). The upper sums are now formed from registers in the cycle of ``pulse_valid`` and held, so the capture cycle adds 25 bits and selects, as in release 1.3 (f04).
 - **Repair.** ``repair_timing`` strung 140 rebuffer cells one behind the other at the top after the clock tree (f02) and 318 in f03. Removing them and repairing again by sizing alone took the f02 top from -3.60 to -2.89 ns and the f02 partition from -0.368 to -0.049 ns after the tree, in a session on the saved database. Removing buffers inside the incremental global route of the global-route stage crashed it (exit 139), and the sizing pass on a routed database ran on wire-load estimates, so only the placement and clock-tree stages remove chains, the global-route stage sizes again, and the routed stages repair as in release 1.3.
 - **Partition timing.** The partition's worst paths are in the dB converter (``u_db.norm_fraction`` to ``u_db.table_mantissa``, about 38 cells), as in release 1.3, where a rebuild of release 1.3's partition read -0.30 ns after the global route's repair against -0.76 ns for f06. The synthesized cone is the same length in both releases (5.6 ns of cells without wires); the loss comes with placement and repair. f06 misses sign-off by 0.403 ns there (so14), and this stays open.
-- **Partition trials after so14.** From f06's global placement, with the stages of release 1.3 (no chain removal, no sizing pass): 0.000 ns after the route stage by the flow's extraction and -0.224 ns by sign-off's before the ECO, whose repair then stopped on RSZ-0074 in the rebuffering move. With a setup margin of 0.15 ns at placement, clock tree and global route: -0.013 ns after the ECO stage by the flow's extraction, -0.293 ns at sign-off, on the same dB converter endpoints. Neither closes the partition; both read better than f06 at sign-off.
+- **Partition trials after so14.** From f06's global placement, with the stages of release 1.3 (no chain removal, no sizing pass): 0.000 ns after the route stage by the flow's extraction and -0.224 ns by sign-off's before the ECO, whose repair then stopped on RSZ-0074 in the rebuffering move. With a setup margin of 0.15 ns at placement, clock tree and global route: -0.013 ns after the ECO stage by the flow's extraction, -0.293 ns at sign-off, on the same dB converter endpoints. Neither closes the partition; both read better than f06 at sign-off. The ECO of the first trial run again without rebuffering, as the top's, crashed in ``repair_timing`` (signal 11) at its first iteration on the same endpoint, and a setup margin of 0.3 ns read -1.16 ns after the global route's repair, worse than f06.
 - **Top.** The top's ECO stage stopped on RSZ-0074 in the rebuffering move of its setup repair; it now repairs by sizing, pin swaps and cloning only (``flow/scripts_133fix/eco.tcl``), and met setup.
