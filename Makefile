@@ -77,7 +77,7 @@ ppm_channel_133fix_SCRIPT_place  = flow/scripts_133fix/place.tcl
 ppm_channel_133fix_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 ppm_channel_133fix_SCRIPT_cts   = flow/scripts_133fix/cts.tcl
 ppm_channel_133fix_SCRIPT_grt   = flow/scripts_133fix/grt.tcl
-ppm_channel_133fix_SCRIPT_eco   = flow/scripts_133lp/eco.tcl
+ppm_channel_133fix_SCRIPT_eco   = flow/scripts_133fix/eco_partition.tcl
 
 cygnus_ppm_133fix_DIR ?= build/cygnus_ppm_133fix
 cygnus_ppm_133fix_SDC ?= constraints/cygnus_ppm_133fix_func.sdc
