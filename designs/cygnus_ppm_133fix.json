@@ -70,7 +70,8 @@
       "+test=holdoff",
       "+test=reset_clk",
       "+test=reset_pclk",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_test_mode"
     ]
   },
   "spec": "doc/specification.rst",
