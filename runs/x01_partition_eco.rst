@@ -33,7 +33,8 @@ eco10  eco5 with failing registers clocked later, clock repeaters        +0.003 
        clear of the SRAMs and their drivers one size up
 eco12  eco10 with the resizer's repair until it stopped                  +0.009       passes
 x01a   eco10 with one clock stage counted as 0.09 ns instead of 0.12     +0.024       passes
-x01    x01a with clock gates left out of the later clocking              +0.024       passes
+x01b   x01a with clock gates left out of the later clocking              +0.024       passes
+x01    x01b with nets within 5% of the capacitance limit split too       +0.023       0.175, fails
 =====  ================================================================  ===========  ==================
 
 Two trials that handed every load off the path of a weak cell to a buffer beside it read -0.46 and -0.47 ns: in this cone the other loads sit on paths of nearly the same length, and the buffer cost them its delay. The stage now hands off only loads with 0.3 ns of slack to spare, and in x01 it found none. A second ECO pass on eco6's result read +0.083 ns. Removing buffers with the resizer's ``remove_buffers`` crashed the global router's callback (signal 11), and inserting a buffer after the global route without the placement grid crashed the legalizer (SIGFPE); the stage edits the netlist before any global route and builds the grid with ``check_placement``.
@@ -47,7 +48,9 @@ Result
 
 - Removed 8 series buffers from failing paths.
 - Clocked 6 registers of ``u_db.table_mantissa`` later: bit 10 and bits 6, 7, 8 and 11 by 3 stages, bit 9 by 2.
-- Added 2 clock repeaters, sized 3 clock drivers up and split 1 net over its capacitance limit.
-- Setup +0.024 ns and hold +0.035 ns at sign-off, and the clock-slew check passes at every corner and mode.
+- Added 2 clock repeaters, sized 3 clock drivers up and split 6 nets at or near their capacitance limit.
+- Setup +0.023 ns and hold +0.034 ns at sign-off, every electrical item passes, and the clock-slew check passes but for the input of one repeater, ``eco_clock_1``, at 0.175 ns at slow against 0.165 ns.
 
-x01a had also clocked the queue's clock gate one stage later, since its enable read 0.032 ns of slack against the stage's 0.1 ns margin and the gate's own output has no data slack to check. That moves every register behind the gate, so the rule now takes registers only, and x01 was built again. Each added clock stage measured 0.093 to 0.100 ns at slow. Hold at the later-clocked registers had 0.44 ns or more before the ECO.
+x01a had also clocked the queue's clock gate one stage later, since its enable read 0.032 ns of slack against the stage's 0.1 ns margin and the gate's own output has no data slack to check. That moves every register behind the gate, so the rule takes registers only. Sign-off of x01b failed on one capacitance item: ``place4466``, a ``buf_1`` with one load 730 um away, read 300.4 fF against 300 fF, where so14 had read 300.0 fF, since the reroute of its neighbours moved its coupling. x01 splits every net within 5% of the limit as well (six nets). Its reroute left the repeater ``eco_clock_1``, seated in the channel between the CCDF SRAMs about 70 um from its leaf, with 380 um of wire over two SRAMs in front of it, and its input reads 0.175 ns; x01b had read under the bound there. No point between the histogram SRAM and the CCDF SRAM below it is clear for a second repeater, so this stays open.
+
+Each added clock stage measured 0.093 to 0.100 ns at slow. Hold at the later-clocked registers had 0.44 ns or more before the ECO.

@@ -273,7 +273,11 @@ if {[violations] || $eco_recover_power > 0} {
   # extracted wires put over their limit (EST-0027). Each such net gets a
   # buffer halfway between its driver and the centre of its loads, which
   # halves the wire that either cell drives.
+  # A net within eco_cap_margin percent of the cells' capacitance limit is
+  # split as well, since the reroute of its neighbours moves its coupling: one
+  # at 300.0 fF read 300.4 fF after the ECO (x01).
   set candidates {}
+  set_max_capacitance [expr {$eco_cap_limit * (1 - $eco_cap_margin / 100.0)}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   foreach line [split [sta::redirect_string_end] "\n"] {
