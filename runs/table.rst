@@ -497,3 +497,23 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 8.49 mW / 40.14 mW
      - ``so14_release_14.rst``
 
+   * - x01
+     - ppm_channel_133fix
+     - ECO stage on f06's routed database: series buffers removed, failing registers clocked later, clock repeaters clear of the SRAMs
+     - +0.023 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0
+     - 8.54 mW
+     - ``x01_partition_eco.rst``
+   * - so15
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - sign-off of the development build and the own scripts: partition passes; top open on mutants (23 of 30); partition clock slew and the top's strict antenna deck fail on one pin and one net
+     - +0.023 / +0.383
+     - 0 / 0
+     - +0.034 / +0.003
+     - 0
+     - 0
+     - 8.54 mW / 40.28 mW
+     - ``so15_release_14.rst``
