@@ -78,6 +78,7 @@ ppm_channel_133fix_SCRIPT_mirror = flow/scripts_133/mirror.tcl
 ppm_channel_133fix_SCRIPT_cts   = flow/scripts_133fix/cts.tcl
 ppm_channel_133fix_SCRIPT_grt   = flow/scripts_133fix/grt.tcl
 ppm_channel_133fix_SCRIPT_eco   = flow/scripts_133fix/eco_partition.tcl
+ppm_channel_133fix_ECO_SOURCES  = flow/scripts_133fix/wires.tcl
 
 cygnus_ppm_133fix_DIR ?= build/cygnus_ppm_133fix
 cygnus_ppm_133fix_SDC ?= constraints/cygnus_ppm_133fix_func.sdc
@@ -245,7 +246,7 @@ $$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef: $$($(1)_DIR)/stamps/eco_parasi
 	grep -q '^PASS  parasitics' $$($(1)_DIR)/logs/10_eco_parasitics.log
 
 $$($(1)_DIR)/stamps/eco.sha: $$($(1)_DIR)/9_route.odb $$($(1)_DIR)/eco/parasitics/slow_1p08V_125C.spef FORCE
-	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/eco/parasitics/fast_1p32V_m40C.spef $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_eco),$$($(1)_SETTINGS),VIEWS DETAILED ROUTE ECO)
+	$$(call write_stamp,$$@,$$(filter-out FORCE,$$^) $$($(1)_DIR)/eco/parasitics/fast_1p32V_m40C.spef $$($(1)_CONSTRAINTS) $$($(1)_TIMING_VIEWS) $$(SCRIPTS)/setup.tcl $$($(1)_SCRIPT_eco) $$($(1)_ECO_SOURCES),$$($(1)_SETTINGS),VIEWS DETAILED ROUTE ECO)
 
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco.sha
 	$$($(1)_ENV) ECO_PARASITICS=$$($(1)_DIR)/eco/parasitics $$(OPENROAD) $$($(1)_SCRIPT_eco) 2>&1 | tee $$($(1)_DIR)/logs/10_eco.log

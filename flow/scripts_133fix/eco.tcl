@@ -178,10 +178,13 @@ if {[violations] || $eco_recover_power > 0} {
   }
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  # Sizing, pin swaps and cloning only: the rebuffering move builds trees from
-  # the global routes, and on the repaired top it stopped the stage with
-  # RSZ-0074 on a net whose route no longer reached its driver.
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+  # Sizing and pin swaps only. The rebuffering move builds trees from the
+  # global routes, and on the repaired top it stopped the stage with RSZ-0074
+  # on a net whose route no longer reached its driver; buffer removal stopped
+  # it the same way on a merged net whose route reached two of its five pins
+  # (so16), and cloning would leave a net with no route at all.
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # CLOCK GATE ENABLES

@@ -1,5 +1,6 @@
 set stage_corners {slow fast}
 source [file dirname [info script]]/../scripts/setup.tcl
+source [file dirname [info script]]/wires.tcl
 
 load_stage 9_route
 set ::clock_tree_built 1
@@ -342,31 +343,51 @@ if {[violations] || $eco_recover_power > 0} {
     puts "ECO: $power_resized cells sized down for power, [llength $kept] drivers of macro inputs kept"
   }
 
-  # A repeater between a driver and its far loads stands at the point of the
-  # line between them nearest to halfway that lies clear of every macro, since
-  # the legalizer would push a cell inside a macro back towards the driver.
-  # Where macros cover the middle, that point is near one end, so the driver
-  # also goes one size up.
-  proc repeater_site {driver_x driver_y load_x load_y} {
+  # A repeater between a driver and its far loads stands at the point nearest
+  # halfway that lies clear of every macro, since the legalizer would push a
+  # cell inside a macro back towards the driver. The point is taken along the
+  # routed wire to the farthest load, which goes round the SRAMs where Metal1
+  # to Metal4 cannot cross them: a point on the straight line between the
+  # ends left 380 um of routed wire in front of the repeater (x01). A net with
+  # no routed path to its loads takes the straight line. Where macros cover
+  # the middle, that point is near one end, so the driver also goes one size
+  # up.
+  proc clear_of_macros {x y} {
     set margin [ord::microns_to_dbu 5.0]
-    set macros {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+        return 0
+      }
     }
+    return 1
+  }
+  proc repeater_site {driver_x driver_y load_x load_y} {
     for {set step 0} {$step < 96} {incr step} {
       set t [expr {0.5 + 0.01 * ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
       set x [expr {round($driver_x + $t * ($load_x - $driver_x))}]
       set y [expr {round($driver_y + $t * ($load_y - $driver_y))}]
-      set clear 1
-      foreach box $macros {
-        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} { return [list $x $y] }
+      if {[clear_of_macros $x $y]} { return [list $x $y] }
     }
     return [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  }
+  proc routed_repeater_site {db_net driver loads} {
+    set graph [wire_graph [wire_pieces $db_net]]
+    set from [iterm_nodes $graph $driver]
+    set longest {}
+    foreach load $loads {
+      set path [wire_path $graph $from [iterm_nodes $graph $load]]
+      if {![llength $path]} { return {} }
+      if {[path_length $path] > [path_length $longest]} { set longest $path }
+    }
+    if {[llength $longest] < 2} { return {} }
+    for {set step 0} {$step < 96} {incr step} {
+      set t [expr {0.5 + 0.01 * ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+      lassign [path_point $longest $t] x y
+      if {[clear_of_macros $x $y]} { return [list $x $y [path_length $longest]] }
+    }
+    return {}
   }
 
   # A slow clock load farther than eco_clock_reach from its driver sits on a
@@ -381,6 +402,7 @@ if {[violations] || $eco_recover_power > 0} {
     set db_net [$output getNet]
     lassign [$output getAvgXY] found driver_x driver_y
     set far {}
+    set far_iterms {}
     set sum_x 0
     set sum_y 0
     foreach iterm [$db_net getITerms] {
@@ -392,9 +414,16 @@ if {[violations] || $eco_recover_power > 0} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend far $pin
+      lappend far_iterms $iterm
     }
     if {[llength $far]} {
-      lassign [repeater_site $driver_x $driver_y [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] x y
+      set site [routed_repeater_site $db_net $output $far_iterms]
+      if {[llength $site]} {
+        lassign $site x y length
+        puts [format "ECO: far loads of %s at %.1f um of routed wire" [$inst getName] [ord::dbu_to_microns $length]]
+      } else {
+        lassign [repeater_site $driver_x $driver_y [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] x y
+      }
       insert_buffer -buffer_cell $cts_repeater_buffer -load_pins $far \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_clock_$clock_repeaters -net_name eco_clock_net_$clock_repeaters
