@@ -113,18 +113,18 @@ ppm_channel_133,setup_slack_ns,0.0835
 ppm_channel_133,synth_cells,19036
 ppm_channel_133,timed_endpoints,10458
 ppm_channel_133,wire_length_um,917221
-ppm_channel_133fix,cell_area_um2,289535
+ppm_channel_133fix,cell_area_um2,289540
 ppm_channel_133fix,core_area_um2,1.1805e+06
 ppm_channel_133fix,die_area_um2,1.21386e+06
 ppm_channel_133fix,excepted_endpoints,0
 ppm_channel_133fix,exceptions,4
 ppm_channel_133fix,hold_slack_ns,0.034015
 ppm_channel_133fix,period_ns,7.5
-ppm_channel_133fix,power_mw,8.54276
-ppm_channel_133fix,setup_slack_ns,0.023062
+ppm_channel_133fix,power_mw,8.54764
+ppm_channel_133fix,setup_slack_ns,0.024834
 ppm_channel_133fix,synth_cells,19807
 ppm_channel_133fix,timed_endpoints,10756
-ppm_channel_133fix,wire_length_um,956258
+ppm_channel_133fix,wire_length_um,956338
 ppm_channel_133lp,cell_area_um2,282977
 ppm_channel_133lp,core_area_um2,1.1805e+06
 ppm_channel_133lp,die_area_um2,1.21386e+06

@@ -170,6 +170,11 @@ set eco_cap_margin 5
 set eco_split_buffer sg13g2_buf_4
 set eco_split_span 400          ;# um from its driver, beyond which a net of a cell moved out of a channel is buffered
 set eco_gate_slew 0.5            ;# ns at a clock gate's enable, beyond which its net is buffered
+# A register whose clock arrives this much after the mean of its clock's
+# registers at slow sits at the end of a long branch, whose buffers go one
+# size up: sign-off bounds a port register's arrival to 0.6 ns from the mean
+# of the port registers.
+set eco_late_clock 0.45
 
 # FILL
 # Plain fill only, since decap cells break Metal1 spacing here.

@@ -73,10 +73,55 @@ proc slow_clock_drivers {} {
 }
 puts "ECO: [llength [slow_clock_drivers]] clock drivers with a load over $eco_clock_slew ns at slow"
 
+# LATE CLOCK BRANCHES
+# Registers whose clock arrives more than eco_late_clock after the mean of
+# their clock's registers at slow, on sign-off's extraction. The pclk
+# registers of the crossings stand beside their clk partners near the die's
+# centre, 1.1 mm from the APB block, and their branch of three buffers gave
+# the request toggle 0.61 ns more than the port registers' mean, over
+# sign-off's 0.6 ns (so16). Returns a dict of register clock pin -> list of
+# the buffers on its clock path whose input arrives after that mean.
+proc late_clock_branches {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    dict lappend arrivals [get_full_name $clocks] [list $iterm $arrival]
+  }
+  set late {}
+  dict for {clock entries} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    foreach entry $entries {
+      lassign $entry iterm arrival
+      if {$arrival <= $mean + $::eco_late_clock} continue
+      set buffers {}
+      set net [$iterm getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[lsearch $::eco_clock_sizes [[$driver getMaster] getName]] < 0} break
+        set input [$driver findITerm A]
+        if {[get_property [get_pins [$driver getName]/A] arrival_max_rise] <= $mean} break
+        lappend buffers $driver
+        set net [$input getNet]
+      }
+      dict set late [[$iterm getInst] getName]/CLK $buffers
+    }
+  }
+  return $late
+}
+puts "ECO: [dict size [late_clock_branches]] registers with a clock over $eco_late_clock ns after their clock's mean at slow"
+
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < $::eco_setup_margin * 1e-9 || [sta::worst_slack_cmd min] < $::eco_hold_margin * 1e-9
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [llength [channel_cells]]
-        || [llength [slow_clock_drivers]]}
+        || [llength [slow_clock_drivers]] || [dict size [late_clock_branches]]}
 }
 
 # ECO ROUND
@@ -86,6 +131,7 @@ proc violations {} {
 set changed 0
 set power_resized 0
 set clock_upsized 0
+set branch_upsized 0
 if {[violations] || $eco_recover_power > 0} {
   set before {}
   foreach inst [$block getInsts] {
@@ -165,6 +211,25 @@ if {[violations] || $eco_recover_power > 0} {
       if {[dict exists $sizes $name] && [dict get $sizes $name] ne [[$inst getMaster] getName]} { incr power_resized }
     }
     puts "ECO: $power_resized cells sized down for power, [llength $kept] drivers of macro inputs kept"
+  }
+
+  # Each buffer of a late branch goes one size up, once.
+  set branch_upsized 0
+  set branch_buffers {}
+  dict for {pin buffers} [late_clock_branches] {
+    foreach inst $buffers { dict set branch_buffers [$inst getName] $inst }
+  }
+  # The larger buffers are legalized in a pass of their own below, since the
+  # hard copies of the channel blockages leave a repeater in a channel no
+  # site to go to (DPL-0036, so16).
+  set branch_kept {}
+  dict for {name inst} $branch_buffers {
+    set index [lsearch $eco_clock_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index + 1 >= [llength $eco_clock_sizes]} continue
+    replace_cell $name [lindex $eco_clock_sizes [expr {$index + 1}]]
+    lappend branch_kept $inst
+    puts "ECO: late clock branch buffer $name up to [lindex $eco_clock_sizes [expr {$index + 1}]]"
+    incr branch_upsized
   }
 
   # Each such clock driver goes one size up.
@@ -265,6 +330,11 @@ if {[violations] || $eco_recover_power > 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  foreach inst $branch_kept {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   # Hard copies of the channel blockages keep the moved and new cells out
   # while they are legalized, as in the placement stage.
   set channel_holds {}
@@ -280,6 +350,20 @@ if {[violations] || $eco_recover_power > 0} {
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  # The late branch's buffers alone, every other cell locked and the
+  # channels open.
+  if {[llength $branch_kept]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || $inst in $branch_kept} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   set touched {}
@@ -332,7 +416,7 @@ if {$changed} {
   }
 }
 report_stage 10_eco [list "cells changed" $changed "sized down for power" $power_resized \
-  "clock drivers sized up" $clock_upsized "clock drivers over the slew" [llength [slow_clock_drivers]] \
+  "clock drivers sized up" $clock_upsized "late clock branch buffers sized up" $branch_upsized "late clock registers" [dict size [late_clock_branches]] "clock drivers over the slew" [llength [slow_clock_drivers]] \
   "router violations" $violations \
   "cells in the channels" [llength [channel_cells]] \
   "antenna nets" [check_antennas] \
