@@ -175,6 +175,8 @@ set eco_gate_slew 0.5            ;# ns at a clock gate's enable, beyond which it
 # size up: sign-off bounds a port register's arrival to 0.6 ns from the mean
 # of the port registers.
 set eco_late_clock 0.45
+# A clock port whose load reads over eco_clock_slew drives this buffer beside it.
+set eco_port_clock_buffer sg13g2_buf_16
 
 # FILL
 # Plain fill only, since decap cells break Metal1 spacing here.

@@ -73,6 +73,26 @@ proc slow_clock_drivers {} {
 }
 puts "ECO: [llength [slow_clock_drivers]] clock drivers with a load over $eco_clock_slew ns at slow"
 
+# Clock ports whose net reads over eco_clock_slew at a load, at slow. The
+# port's net has no driving cell to size: the rebuilt top's first clk
+# repeater stood 380 um from the port and read 0.169 ns (so16).
+proc slow_clock_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $::eco_clock_slew} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+puts "ECO: [llength [slow_clock_ports]] clock ports with a load over $eco_clock_slew ns at slow"
+
 # LATE CLOCK BRANCHES
 # Registers whose clock arrives more than eco_late_clock after the mean of
 # their clock's registers at slow, on sign-off's extraction. The pclk
@@ -121,7 +141,7 @@ puts "ECO: [dict size [late_clock_branches]] registers with a clock over $eco_la
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < $::eco_setup_margin * 1e-9 || [sta::worst_slack_cmd min] < $::eco_hold_margin * 1e-9
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [llength [channel_cells]]
-        || [llength [slow_clock_drivers]] || [dict size [late_clock_branches]]}
+        || [llength [slow_clock_drivers]] || [llength [slow_clock_ports]] || [dict size [late_clock_branches]]}
 }
 
 # ECO ROUND
@@ -132,6 +152,7 @@ set changed 0
 set power_resized 0
 set clock_upsized 0
 set branch_upsized 0
+set port_buffers 0
 if {[violations] || $eco_recover_power > 0} {
   set before {}
   foreach inst [$block getInsts] {
@@ -230,6 +251,24 @@ if {[violations] || $eco_recover_power > 0} {
     lappend branch_kept $inst
     puts "ECO: late clock branch buffer $name up to [lindex $eco_clock_sizes [expr {$index + 1}]]"
     incr branch_upsized
+  }
+
+  # Each such clock port drives a strong buffer beside it, which drives the
+  # port's loads; the port then drives a few microns of wire.
+  set port_buffers 0
+  set core [$block getCoreArea]
+  foreach bterm [slow_clock_ports] {
+    set master [[ord::get_db] findMaster $eco_port_clock_buffer]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell $eco_port_clock_buffer -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_port_clock_$port_buffers -net_name eco_port_clock_net_$port_buffers
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
+    puts "ECO: clock port [$bterm getName] drives eco_port_clock_$port_buffers beside it"
+    incr port_buffers
   }
 
   # Each such clock driver goes one size up.
@@ -416,7 +455,7 @@ if {$changed} {
   }
 }
 report_stage 10_eco [list "cells changed" $changed "sized down for power" $power_resized \
-  "clock drivers sized up" $clock_upsized "late clock branch buffers sized up" $branch_upsized "late clock registers" [dict size [late_clock_branches]] "clock drivers over the slew" [llength [slow_clock_drivers]] \
+  "clock drivers sized up" $clock_upsized "late clock branch buffers sized up" $branch_upsized "late clock registers" [dict size [late_clock_branches]] "clock port buffers" $port_buffers "clock ports over the slew" [llength [slow_clock_ports]] "clock drivers over the slew" [llength [slow_clock_drivers]] \
   "router violations" $violations \
   "cells in the channels" [llength [channel_cells]] \
   "antenna nets" [check_antennas] \
