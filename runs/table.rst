@@ -517,3 +517,23 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0
      - 8.54 mW / 40.28 mW
      - ``so15_release_14.rst``
+   * - x02
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - far clock repeater halfway along the routed wire; top ECO: sizing and pin swaps only, late clock branch sized up, a buffer beside the clk port
+     - +0.025 / +0.311 (sign-off)
+     - 0 / 0
+     - +0.034 / +0.009 (sign-off)
+     - 0
+     - 0
+     - 8.55 mW / 40.29 mW
+     - ``x02_clock_branches.rst``
+   * - so16
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - sign-off of the development build and the own scripts: partition passes; top open on mutants alone (23 of 30); every own script passes
+     - +0.025 / +0.311
+     - 0 / 0
+     - +0.034 / +0.009
+     - 0
+     - 0
+     - 8.55 mW / 40.29 mW
+     - ``so16_release_14.rst``

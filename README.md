@@ -18,7 +18,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.4, the repair of release 1.3, is built (so15) but not signed off: its partition gives SIGNOFF PASS after a new ECO stage (x01), but its top's mutants fall short of the bar (23 of 30 against 26), the partition's clock-slew check misses on one pin and the strict antenna deck on one net of the top; see its section below. The repair's three tests pass on release 1.4 and fail on release 1.3.
+Release 1.4, the repair of release 1.3, is built (so16) but not signed off: its partition gives SIGNOFF PASS, and its top passes every check but `mutants`, which falls short of the bar (23 of 30 against 26); every own script passes on both levels, the clock-slew check and the strict antenna deck included (x02); see its section below. The repair's three tests pass on release 1.4 and fail on release 1.3.
 
 Release 1.3 is signed off at both of its levels, with every own script passing on its top and the clock-slew check on both levels, in `make signoff` from a clean checkout (so12), whose final netlists and DEF equal those of the development build so11 at its two levels and those of so09 at the five levels of releases 1.0 to 1.2; `signoff run --release` on its two levels gave SIGNOFF PASS with the same figures (so13); see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists release 1.4's open items and none of releases 1.0 to 1.3, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
@@ -51,37 +51,36 @@ The partition's five surviving mutants and the argument for each are in the spec
 |---|---|
 | Version | 1.4, 2026-12-28: repair of release 1.3, not yet signed off |
 | Change | Release 1.3 with three defects repaired, laid out again as `ppm_channel_133fix` and `cygnus_ppm_133fix` with release 1.3's clocks, SRAMs, outline, ports, pins, pin order and partition pins. (1) A reset of one domain alone no longer clears the other side's compared handshake registers; it reaches them as synchronized data ahead of the toggle it clears, so it cannot start an access or answer a waiting transfer between edges (specification, *Clocks, modes and resets*). (2) The pulse age is 48 bits, its upper 23 bits on `pulse_data[22:0]` in the cycle before `pulse_valid`, so every descriptor carries its first sample's stamp for a pulse of any length (interface note, *Time stamps*). (3) The top's scan stage takes the partition's chain lengths from the partition being assembled, so the five `clk` chains hold 1,838 registers each, and the floorplan and scan check fails on chains more than one register apart. The sources are `grade133fix/rtl.patch` on release 1.3's (`make repair-diff`); the flow's own stages for the release are in `flow/scripts_133fix` |
-| Design commit | the commit that adds this section, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so15 was built from them in the project's folder |
-| Verdicts | Development build so15: `ppm_channel_133fix` SIGNOFF PASS, recorded; `cygnus_ppm_133fix` open on mutants (23 of 30) with every other check passing, `frozen`, `goals` and `levels` included (`levels` after the stale pending row of the partition was removed). Own scripts: four-state reset, reset-skew and long-pulse tests, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing and the top's clock-slew check pass; the partition's clock-slew check fails on one repeater input (0.175 ns) and the strict antenna deck on one top net (ratio 382). The three misses stand in `signoff/pending`. No clean-checkout release run has been made |
+| Design commit | de35e7b, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so16 was built from them in the project's folder |
+| Verdicts | Development build so16: `ppm_channel_133fix` SIGNOFF PASS; `cygnus_ppm_133fix` SIGNOFF OPEN on mutants alone (23 of 30), with the other 30 checks passing, `frozen`, `goals` and `levels` included; both rows recorded. Own scripts all pass: four-state reset, reset-skew and long-pulse tests, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing, the clock-slew check of both levels and the strict antenna deck on the top. The mutants row stands in `signoff/pending` |
 | Open items | See *Open items of release 1.4* below |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Reset of one domain alone | no access and no answer from the other domain's reset (interface note, *Resets*) | reset-skew bench: none in four cases with the compared registers cleared 100 ps apart; release 1.3: two accesses with no transfer and two reads ending without `apb_pslverr` | rs01 |
 | Time stamp of a long pulse | the first sample's stamp, for any pulse length | 2^25 + 6,000-cycle pulse in all four channels: stamps equal the first trigger's; release 1.3: 2^25 cycles late | lg01 |
-| Scan chains | balanced top chains | five `clk` chains of 1,838 (release 1.3: 1,742 x 4 and 1,774), `pclk` chain 92, shift simulated through every chain | sc01, so15 |
-| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.023 ns (`u_db`, after the ECO stage; so14: -0.403), top +0.383 ns at sign-off; flat +0.023 ns, inside the partitions | so15, x01 |
-| Hold | met at slow and fast | partition +0.034 ns and top +0.003 ns at fast (`sample_data[50]`) at sign-off; flat +0.034 ns at fast | so15 |
-| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes | so15 (flat) |
-| Power in the workload | partition at most 11.99 mW, top with partitions at most 57.2 mW | partition 8.54 mW (release 1.3: 8.134), top with partitions 40.28 mW (38.09) | so15 |
-| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical | top worst 0.155 ns at slow; partition 0.175 ns at slow on one repeater input (fails; so14: 0.199 ns on the net behind it) | so15 |
-| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.052% + 0.126% = 0.178%; VSS 0.079% + 0.157% = 0.236% | so15 |
+| Scan chains | balanced top chains | five `clk` chains of 1,838 (release 1.3: 1,742 x 4 and 1,774), `pclk` chain 92, shift simulated through every chain | sc01, so16 |
+| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.025 ns (`u_db`, after the ECO stage; so14: -0.403), top +0.311 ns at sign-off; flat +0.025 ns, inside the partitions | so16, x01 |
+| Hold | met at slow and fast | partition +0.034 ns and top +0.009 ns at fast (`u_sample_path.lanes_q[49]`) at sign-off; flat +0.034 ns at fast | so16 |
+| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 41.1% (`scan_in[0]` of `u_channel0`), latest output 31.9% | so16 (flat) |
+| Power in the workload | partition at most 11.99 mW, top with partitions at most 57.2 mW | partition 8.55 mW (release 1.3: 8.134), top with partitions 40.29 mW (38.09) | so16 |
+| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical | top worst 0.159 ns at slow; partition 0.164 ns at slow (so15: 0.175 ns, failing, at the ECO's repeater) | so16, x02 |
+| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.052% + 0.150% = 0.202%; VSS 0.079% + 0.172% = 0.251% | so16 |
 | APB transfer length | 6 `pclk` cycles for a top register, 8 for a channel word (interface note, *Registers*) | 6 and 8 at 7.5 ns in the top bench's register and reset runs | Verilator count on the repaired RTL |
-| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so15 (workload run) |
-| Coverage | 90% of lines and branches | partition 99.7% and 97.8%, top 99.0% and 97.2% | so15 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 17, top 23 (fails) and 18 | so15 |
+| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so16 (workload run) |
+| Coverage | 90% of lines and branches | partition 99.7% and 97.8%, top 99.0% and 97.2% | so16 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 17, top 23 (fails) and 18 | so16 |
 | Partition utilization | 52% +- 1 before the clock tree | 52.8% placed (release 1.3: 52.3%) | so14 |
-| DRC, LVS, antennas | clean | clean at both levels by sign-off; the strict antenna deck: one net of the top over 220 (fails; so14: none) | so15 |
+| DRC, LVS, antennas | clean | clean at both levels by sign-off; the strict antenna deck on the top: none over 220, two nets at 200.7 and 200.2 (so15: one at 382) | so16 |
 
 ### Open items of release 1.4
 
 - The top's mutants are 23 of 30 against the bar of 26. The bench's new `reset_test_mode` run catches one more (a request synchronizer stage that keeps its value through a test-mode reset with `clk` stopped). Of the seven survivors, three change no output (queue head bit 65, the lost reset of `end_qualified`, `load_age_upper` with the queue taken as idle; a k-induction proof of two of them ran outside the project's checks) and four need 4 million to 2^40 cycles (specification, *Repair of release 1.3*, *Top mutants*).
-- The partition's clock-slew check reads 0.175 ns at slow against 0.165 ns at the input of the ECO stage's repeater `eco_clock_1`, which stands in the channel between the CCDF SRAMs with 380 um of wire over two SRAMs in front of it; no point between the histogram SRAM and the CCDF SRAM below it is clear for a second repeater (x01).
-- The strict antenna deck on the top's GDS finds one net over 220: `sample_data[1]` of `u_channel3`, ratio 382.3 from Metal4 on at the gate of the partition's hold cell `hold5974`. Sign-off's antenna check and the flow's check on the kit's LEF rules, which count the top driver's diffusion, pass it; the fix is a diode beside the partition pin on the top's side, a rule of the top's ECO stage, and a new top run.
-- The partition's setup slack is +0.023 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01); its hold at fast is +0.034 ns at one of those registers' scan inputs.
+- Of the partition's 70 signal inputs other than the clock, 36 have their pin diode joined to the pin only through Metal5 and 27 through Metal4, since the diodes are placed after the clock tree, when the rows at the pin cluster are full, and land 55 to 145 um away. A top wire that enters such a pin with about 100 um or more of Metal4 and no diode of the top's below Metal5 leaves the input gate unprotected at the Metal4 step of the strict deck, as in so15; the strict deck finds none over 220 on so16's top. Seating the diodes at the pins before global placement needs a new layout run of the partition (x02).
+- The partition's setup slack is +0.025 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01); its hold at fast is +0.034 ns at one of those registers' scan inputs. Its clock-slew check passes by 1 ps (0.164 ns at `clkbuf_far_05940/A`), and the top's hold at fast is +0.009 ns.
 - The answer word is a `clk` register that `rst_n` clears, so a genuine answer taken in the `pclk` cycle in which `rst_n` falls can mix the answer and the reset values (specification, *Known weaknesses*).
 - `make signoff` now fails the floorplan and scan check on the tops of releases 1.2 and 1.3, whose chains are unbalanced; their files stay as released.
-- No clean-checkout release run and no hand-off views of release 1.4 yet. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (about -0.10 ns in so15's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
+- No clean-checkout release run and no hand-off views of release 1.4 yet. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.098 ns in so16's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
 - No script or patch of an earlier ECO or metal change is left unused by the new layout: releases 1.1 to 1.3 still build with their own.
 
 ## Release 1.3
