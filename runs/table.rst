@@ -537,3 +537,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0
      - 8.55 mW / 40.29 mW
      - ``so16_release_14.rst``
+   * - so17
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - ``make signoff RELEASE=1.4`` from a clean checkout of de35e7b: final netlists and DEF equal so16's; same verdicts, every own script passes
+     - +0.025 / +0.311
+     - 0 / 0
+     - +0.034 / +0.009
+     - 0
+     - 0
+     - 8.55 mW / 40.29 mW
+     - ``so17_release_14_clean.rst``

@@ -18,7 +18,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.4, the repair of release 1.3, is built (so16) but not signed off: its partition gives SIGNOFF PASS, and its top passes every check but `mutants`, which falls short of the bar (23 of 30 against 26); every own script passes on both levels, the clock-slew check and the strict antenna deck included (x02); see its section below. The repair's three tests pass on release 1.4 and fail on release 1.3.
+Release 1.4, the repair of release 1.3, is built (so16) but not signed off: its partition gives SIGNOFF PASS, and its top passes every check but `mutants`, which falls short of the bar (23 of 30 against 26); every own script passes on both levels, the clock-slew check and the strict antenna deck included (x02). `make signoff RELEASE=1.4` from a clean checkout (so17) rebuilt both levels to the same final netlists and DEF with the same verdicts and figures; see its section below. The repair's three tests pass on release 1.4 and fail on release 1.3.
 
 Release 1.3 is signed off at both of its levels, with every own script passing on its top and the clock-slew check on both levels, in `make signoff` from a clean checkout (so12), whose final netlists and DEF equal those of the development build so11 at its two levels and those of so09 at the five levels of releases 1.0 to 1.2; `signoff run --release` on its two levels gave SIGNOFF PASS with the same figures (so13); see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists release 1.4's open items and none of releases 1.0 to 1.3, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
@@ -51,8 +51,8 @@ The partition's five surviving mutants and the argument for each are in the spec
 |---|---|
 | Version | 1.4, 2026-12-28: repair of release 1.3, not yet signed off |
 | Change | Release 1.3 with three defects repaired, laid out again as `ppm_channel_133fix` and `cygnus_ppm_133fix` with release 1.3's clocks, SRAMs, outline, ports, pins, pin order and partition pins. (1) A reset of one domain alone no longer clears the other side's compared handshake registers; it reaches them as synchronized data ahead of the toggle it clears, so it cannot start an access or answer a waiting transfer between edges (specification, *Clocks, modes and resets*). (2) The pulse age is 48 bits, its upper 23 bits on `pulse_data[22:0]` in the cycle before `pulse_valid`, so every descriptor carries its first sample's stamp for a pulse of any length (interface note, *Time stamps*). (3) The top's scan stage takes the partition's chain lengths from the partition being assembled, so the five `clk` chains hold 1,838 registers each, and the floorplan and scan check fails on chains more than one register apart. The sources are `grade133fix/rtl.patch` on release 1.3's (`make repair-diff`); the flow's own stages for the release are in `flow/scripts_133fix` |
-| Design commit | de35e7b, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so16 was built from them in the project's folder |
-| Verdicts | Development build so16: `ppm_channel_133fix` SIGNOFF PASS; `cygnus_ppm_133fix` SIGNOFF OPEN on mutants alone (23 of 30), with the other 30 checks passing, `frozen`, `goals` and `levels` included; both rows recorded. Own scripts all pass: four-state reset, reset-skew and long-pulse tests, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing, the clock-slew check of both levels and the strict antenna deck on the top. The mutants row stands in `signoff/pending` |
+| Design commit | de35e7b, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so16 was built from them in the project's folder and so17 from a clean checkout of that commit |
+| Verdicts | Development build so16: `ppm_channel_133fix` SIGNOFF PASS; `cygnus_ppm_133fix` SIGNOFF OPEN on mutants alone (23 of 30), with the other 30 checks passing, `frozen`, `goals` and `levels` included; both rows recorded; so17, from a clean checkout, gave the same. Own scripts all pass: four-state reset, reset-skew and long-pulse tests, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing, the clock-slew check of both levels and the strict antenna deck on the top. The mutants row stands in `signoff/pending` |
 | Open items | See *Open items of release 1.4* below |
 
 | Target | Specification | Measured | Run |
@@ -80,7 +80,7 @@ The partition's five surviving mutants and the argument for each are in the spec
 - The partition's setup slack is +0.025 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01); its hold at fast is +0.034 ns at one of those registers' scan inputs. Its clock-slew check passes by 1 ps (0.164 ns at `clkbuf_far_05940/A`), and the top's hold at fast is +0.009 ns.
 - The answer word is a `clk` register that `rst_n` clears, so a genuine answer taken in the `pclk` cycle in which `rst_n` falls can mix the answer and the reset values (specification, *Known weaknesses*).
 - `make signoff` now fails the floorplan and scan check on the tops of releases 1.2 and 1.3, whose chains are unbalanced; their files stay as released.
-- No clean-checkout release run of release 1.4 yet. Its hand-off views are built from so16 (`runs/handoff_manifest_1.4.rst`); their LEFs were not compared with release 1.3's views in this build. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.098 ns in so16's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
+- `signoff run --release` was not run: it fails on any open item, here the top's mutants row. The hand-off views are built from so16 (`runs/handoff_manifest_1.4.rst`); their LEFs were not compared with release 1.3's views in this build. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.098 ns in so16's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
 - No script or patch of an earlier ECO or metal change is left unused by the new layout: releases 1.1 to 1.3 still build with their own.
 
 ## Release 1.3
@@ -183,7 +183,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
 - Release 1.3: `make lowpower` builds its two levels under `build/ppm_channel_133lp` and `build/cygnus_ppm_133lp` from release 1.2's sources with `grade133lp/rtl.patch` applied to a copy (`make lowpower-diff` prints the changes against release 1.2's sources). `make signoff` now runs the three chains side by side, `make signoff RELEASE=1.3` the new one alone. Release 1.3's chain signs off both levels and runs every own script on its top, and `scripts/check_clock_slew.sh` on both levels. The test command runs release 1.2's and release 1.3's steps in a group of their own beside the released levels' (`CI_GRADE_JOBS` threads, 4 by default); on 7293a25, with `CI_JOBS=6` and `CI_GRADE_JOBS=3` on a machine shared with a flow run, `.ci/run` passed 32 of 32 in 19 minutes from a clean clone with an empty HOME. On 58f5f7d, with the defaults, beside a hand-off run, it passed 32 of 32 in 17 minutes. On 796f692 and ce83e76, with the defaults, it passed 32 of 32 in 16 and 14 minutes.
-- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`). The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, and on 6bd8011 in 16 minutes (6, 3 and 3).
+- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`). The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, on 6bd8011 in 16 minutes (6, 3 and 3), and on 2fc04d0, which holds release 1.4's flow as built for so16, in 21 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build.
 - `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone), `build/handoff_1.3` (`make handoff-1.3`) and `build/handoff_1.4` (`make handoff-1.4`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
 ## Hand-off
