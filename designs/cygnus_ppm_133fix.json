@@ -67,6 +67,7 @@
       "+test=review",
       "+test=gate",
       "+test=registers",
+      "+test=lengths",
       "+test=holdoff",
       "+test=reset_clk",
       "+test=reset_pclk",

@@ -72,7 +72,7 @@ reason = "in test mode the tester drives both reset pins straight to every regis
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in its own domain and in the other domain's half of the APB handshake; there the other domain's reset clears only the answer state on clk and the toggle on pclk, whose receivers are synchronizers, and reaches the registers that compare the toggles only as synchronized data, so its assertion never changes what a register of the other reset samples between two of its edges"
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in its own domain and in the other domain's half of the APB handshake; there the other domain's reset clears only the answer state on clk and the request toggle and held request word on pclk, whose receivers are synchronizers or registers of the reset that clears them, and reaches the registers that compare the toggles, the answer word's receivers and the transfer state only as synchronized data, so its assertion never changes what a register of the other reset samples between two of its edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,18 +82,12 @@ reason = "APB request toggle (pclk to clk) and response toggle (clk to pclk), ea
 [[crossing]]
 scheme = "qualified"
 from = ["request_addr", "request_write", "request_wdata"]
-reason = "request words held from the pclk edge that toggles the request until the answer returns; the clk side loads them on the synchronized toggle"
+reason = "request words held from the pclk edge that toggles the request until the answer returns; the clk side loads them while the synchronized toggle waits to be accepted"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_rdata"]
-reason = "response words held from the clk edge that toggles the answer; the pclk side takes them on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_receiver.response_error"]
-to = ["u_apb_bridge.apb_pslverr"]
-reason = "the answer's error flag, held and taken as the response words are; it resets to 1, so synthesis keeps it inverted in a reset-to-0 register and the crossing carries the register's own name"
+from = ["response_rdata", "response_error"]
+reason = "answer word and error flag, held from the clk edge that toggles the answer until the next access, which starts only after the pclk side has taken them, and changed by no reset; the pclk side reads them only while the synchronized toggle shows an answer"
 
 # SCAN
 [[inserted]]
