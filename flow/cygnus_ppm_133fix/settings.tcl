@@ -177,6 +177,10 @@ set eco_gate_slew 0.5            ;# ns at a clock gate's enable, beyond which it
 set eco_late_clock 0.45
 # A clock port whose load reads over eco_clock_slew drives this buffer beside it.
 set eco_port_clock_buffer sg13g2_buf_16
+# A long-wire clock repeater that is the only load of its driver and drives
+# only the next clock buffer, which stands within this many um of that
+# driver, is taken out.
+set eco_serial_clock_span 150
 
 # FILL
 # Plain fill only, since decap cells break Metal1 spacing here.

@@ -138,10 +138,45 @@ proc late_clock_branches {} {
 }
 puts "ECO: [dict size [late_clock_branches]] registers with a clock over $eco_late_clock ns after their clock's mean at slow"
 
+# SERIAL CLOCK REPEATERS
+# A long-wire repeater of the clock-tree stage (clkbuf_slew_N) that is its
+# driver's only load and drives only another clock buffer, close to that
+# driver, shortens no wire and adds a stage. The stage put three in a row
+# beside one driver, where it tried to shorten a net whose loads lie on all
+# sides, and the descriptor FIFO's port registers read a port skew of
+# 0.570 ns at sign-off, against 0.5 (so18). The tree's delay chains
+# (clkdelay_*, delaybuf_*) look the same and are meant, so the rule goes by
+# the repeaters' name. Returns the first buffer of each such pair.
+proc serial_clock_repeaters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_slew_* [$inst getName]]} continue
+    if {[lsearch $::eco_clock_sizes [[$inst getMaster] getName]] < 0} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {[$in_net getSigType] ne "CLOCK" || [$in_net getFirstOutput] eq "NULL"} continue
+    set in_loads [lmap iterm [$in_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set out_loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $in_loads] != 1 || [llength $out_loads] != 1 || [llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]} continue
+    set next [[lindex $out_loads 0] getInst]
+    if {[lsearch $::eco_clock_sizes [[$next getMaster] getName]] < 0} continue
+    lassign [[$in_net getFirstOutput] getAvgXY] ok driver_x driver_y
+    lassign [[lindex $out_loads 0] getAvgXY] ok next_x next_y
+    if {[ord::dbu_to_microns [expr {abs($next_x - $driver_x) + abs($next_y - $driver_y)}]] > $::eco_serial_clock_span} continue
+    lappend found $inst
+  }
+  return $found
+}
+puts "ECO: [llength [serial_clock_repeaters]] serial clock repeaters within $eco_serial_clock_span um of their driver"
+
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < $::eco_setup_margin * 1e-9 || [sta::worst_slack_cmd min] < $::eco_hold_margin * 1e-9
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [llength [channel_cells]]
-        || [llength [slow_clock_drivers]] || [llength [slow_clock_ports]] || [dict size [late_clock_branches]]}
+        || [llength [slow_clock_drivers]] || [llength [slow_clock_ports]] || [dict size [late_clock_branches]]
+        || [llength [serial_clock_repeaters]]}
 }
 
 # ECO ROUND
@@ -153,6 +188,7 @@ set power_resized 0
 set clock_upsized 0
 set branch_upsized 0
 set port_buffers 0
+set serial_removed 0
 if {[violations] || $eco_recover_power > 0} {
   set before {}
   foreach inst [$block getInsts] {
@@ -232,6 +268,24 @@ if {[violations] || $eco_recover_power > 0} {
       if {[dict exists $sizes $name] && [dict get $sizes $name] ne [[$inst getMaster] getName]} { incr power_resized }
     }
     puts "ECO: $power_resized cells sized down for power, [llength $kept] drivers of macro inputs kept"
+  }
+
+  # Each serial clock repeater is taken out: its load joins its input net,
+  # one pair at a time, since taking one out can make the next a pair.
+  set serial_removed 0
+  while {[llength [set serial [serial_clock_repeaters]]]} {
+    set inst [lindex $serial 0]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set load [lindex [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    puts "ECO: serial clock repeater [$inst getName] taken out, [[$load getInst] getName] driven from [$in_net getName]"
+    $load disconnect
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    $load connect $in_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr serial_removed
   }
 
   # Each buffer of a late branch goes one size up, once.
@@ -455,7 +509,7 @@ if {$changed} {
   }
 }
 report_stage 10_eco [list "cells changed" $changed "sized down for power" $power_resized \
-  "clock drivers sized up" $clock_upsized "late clock branch buffers sized up" $branch_upsized "late clock registers" [dict size [late_clock_branches]] "clock port buffers" $port_buffers "clock ports over the slew" [llength [slow_clock_ports]] "clock drivers over the slew" [llength [slow_clock_drivers]] \
+  "clock drivers sized up" $clock_upsized "serial clock repeaters taken out" $serial_removed "late clock branch buffers sized up" $branch_upsized "late clock registers" [dict size [late_clock_branches]] "clock port buffers" $port_buffers "clock ports over the slew" [llength [slow_clock_ports]] "clock drivers over the slew" [llength [slow_clock_drivers]] \
   "router violations" $violations \
   "cells in the channels" [llength [channel_cells]] \
   "antenna nets" [check_antennas] \
