@@ -162,8 +162,13 @@ set eco_hold_margin 0.03
 set eco_recover_power 0
 set eco_power_slack 0.3
 # A clock buffer whose load reads over this at slow on sign-off's extraction
-# goes one size up: the clock-path bound of 0.165 ns less 3%.
-set eco_clock_slew 0.160
+# goes one size up: the clock-path bound of 0.165 ns less 1%. A net that the
+# stage leaves alone keeps sign-off's figure, while sizing routes the
+# driver's input net again, and in a channel that route can come out
+# longer: on the top rebuilt with the mended handshake, a pclk buffer in the
+# channel whose load read 0.162 ns, sized up at the earlier 0.160, left the
+# four inputs of its level at 0.166 to 0.169 ns (so18).
+set eco_clock_slew 0.163
 set eco_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set eco_slew_margin 5
 set eco_cap_margin 5
