@@ -289,7 +289,7 @@ Rows P1 to P4 are the reading of release 1.3, the power recovery of the 133 MHz 
 Release 1.4
 -----------
 
-Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4.
+Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4. Rows D4 and D5 are defects of the first sources of release 1.4 (commit 8665f57), mended before its top was laid out and signed off again; each closes when a test that fails on those sources passes on release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -318,4 +318,16 @@ Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes 
      - medium
      - The top's scan stage reads the chain lengths of the partition being assembled, written from its database beside its abstract, and the floorplan and scan check fails when the five ``clk`` chains differ by more than one register.
      - ``scripts/check_floorplan.tcl`` on release 1.3's top (fails) and release 1.4's top (sc01)
+     - closed
+   * - D4
+     - ``rst_n`` clears the answer word to 0 and sets its error flag asynchronously, and ``pclk`` registers of the other reset take them two edges after the answer toggle. If ``rst_n`` falls just before the ``pclk`` edge that takes a genuine answer, a read can end with ``apb_pready`` 1, ``apb_pslverr`` 0 and any mix of the word and 0.
+     - high
+     - The answer word and its error flag have no reset. The ``pclk`` side refuses an answer that ``rst_n`` may have spoiled or made up on ``clk_up``, one register behind the ``clk`` reset's synchronizer, which falls at least one ``pclk`` edge before such an answer can be taken. A transfer whose answer has passed the synchronizer when ``rst_n`` falls ends with that whole answer.
+     - ``scripts/reset_skew.sh``: ``rst_n`` 50 ps before the edge that takes the answer to a read of ``GATE_WIDTH``, with the word's or the error flag's change 100 ps late, or neither; on the first sources the error-late case ends with 0 and no error, on release 1.4 every case ends with the whole word (rs02)
+     - closed
+   * - D5
+     - The register behind the request synchronizer adds a ``clk`` cycle to every transfer. At ``clk`` 8.333 ns a top register then takes 7 ``pclk`` cycles and a channel word 9 for part of the clock phases, against the interface note's 6 and 8.
+     - medium
+     - The request words load at that register's edge and the access runs in the cycle in which it is accepted. The ``pclk`` side holds an answer without error to a channel word or ``CLEAR`` until the fifth ``pclk`` edge after the start edge, since at 7.5 ns it can arrive a cycle early.
+     - Top bench, ``+test=lengths``: every transfer of 24 rounds of back-to-back transfers at ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns; fails on the first sources with 7 and 9 cycles at 8.333 ns, passes on release 1.4 (ln01)
      - closed

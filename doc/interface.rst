@@ -405,7 +405,7 @@ A ``clk`` reset drops ``desc_valid`` at once, also between the two beats of a de
 Registers
 ---------
 
-The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. Counted from the cycle before its start edge to the cycle in which ``apb_pready`` is 1, a transfer that meets no reset takes 6 ``pclk`` cycles for a top register or a refused access, and 8 for a channel word and for ``CLEAR``. ``apb_prdata`` and ``apb_pslverr`` are 0 whenever ``apb_pready`` is 0. Addresses are byte addresses; every register is 32 bits wide.
+The APB port is the usual APB3 slave. A transfer starts on the first ``pclk`` edge at which ``apb_psel`` is 1 while the bridge is idle, whether ``apb_penable`` is already 1 or not, and ends in the cycle where ``apb_pready`` is 1. ``apb_pready`` is low in every other cycle. Counted from the cycle before its start edge to the cycle in which ``apb_pready`` is 1, a transfer that meets no reset takes 6 ``pclk`` cycles for a top register or a refused access, and 8 for a channel word and for ``CLEAR``, at ``clk`` 8.333 ns and at 7.5 ns. In releases 1.2 and 1.3, which run ``clk`` at 7.5 ns, a channel word or ``CLEAR`` can take 7 cycles when ``pclk`` is not locked to ``clk``, since its answer arrives close to a ``pclk`` edge there (3 of 240 such transfers in the run ln01 of release 1.3). ``apb_prdata`` and ``apb_pslverr`` are 0 whenever ``apb_pready`` is 0. Addresses are byte addresses; every register is 32 bits wide.
 
 A transfer ends with ``apb_pslverr`` = 1, and has no effect, when its address is unmapped, when it writes a read-only word, when it is refused as stated below, or when the ``clk`` domain is in reset. A refused read returns 0.
 
@@ -583,7 +583,7 @@ Requests that meet
    * - APB transfer while ``clk`` is in reset
      - Ends with ``apb_pslverr`` within 4 ``pclk`` cycles of its start
    * - APB transfer pending when ``rst_n`` is asserted
-     - Ends with ``apb_pslverr``; a write may or may not have taken effect. A transfer whose ``apb_pready`` is already 1 ends with that answer
+     - Ends with ``apb_pslverr``; a write may or may not have taken effect. A transfer whose ``apb_pready`` is already 1 ends with that answer. In release 1.4, a transfer whose answer has already reached the ``pclk`` side, when ``rst_n`` is asserted in the cycle before the one in which ``apb_pready`` is 1, ends with that whole answer
    * - APB transfer while ``pclk`` is in reset
      - ``apb_pready`` stays 0; the transfer starts once reset ends, as ``apb_psel`` is still 1
    * - ``presetn`` asserted during a transfer
@@ -606,4 +606,4 @@ Resets
 Scan
 ----
 
-``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register directly, so a reset in test mode clears both halves of the APB handshake even with ``clk`` stopped throughout. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers in release 1.0, 1,774 in release 1.1, 1,742 (chains 0 to 3) and 1,774 (chain 4) in releases 1.2 and 1.3, and 1,838 in release 1.4, and chain 5 holds 92; a full load takes as many shift cycles as the longest chain.
+``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register that has a reset directly (in release 1.4 all but the APB answer word and its error flag), so a reset in test mode clears both halves of the APB handshake even with ``clk`` stopped throughout. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers in release 1.0, 1,774 in release 1.1, 1,742 (chains 0 to 3) and 1,774 (chain 4) in releases 1.2 and 1.3, and 1,838 (chains 0 to 3) and 1,837 (chain 4) in release 1.4; chain 5 holds 92 registers, 96 in release 1.4; a full load takes as many shift cycles as the longest chain.

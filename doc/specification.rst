@@ -54,13 +54,13 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
-Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and the register that remembers the last request seen are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, the last-seen register follows the toggle and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer, with the error flag reset to 1. The ``pclk`` half also watches a synchronized copy of the ``clk`` reset (``clk_running``): a transfer that is waiting when it falls ends with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on either path. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and the register that remembers the last request seen are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, the last-seen register follows the toggle and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them, so no reset changes them while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the gates before ``apb_pslverr``, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
 
 Releases 1.0 to 1.3 clear the other side's synchronizer and last-seen register asynchronously, together with its toggle. The two registers can leave that clear at different instants, and an edge of their clock between the two can start an access with no transfer running or end a waiting transfer with stale data and no error (design review S1). Release 1.4 is built as above.
 
 **Minimum reset length.** Each reset must be held low for at least 4 ``pclk`` cycles (80 ns, nearly 10 ``clk`` cycles). The other domain's synchronizer must see the reset in at least one of its own edges, so that a pending APB transfer is answered with ``apb_pslverr``, and ``pclk_live`` must still be low when the request toggle that ``presetn`` cleared has passed its three registers, at most four ``clk`` edges after ``presetn`` falls. Two ``pclk`` edges would be enough; we ask for four to leave margin for the synchronizers' settling and for a tester's edge placement.
 
-**Reset of one domain alone.** A ``clk`` reset alone stops the acquisition, empties the descriptor FIFO, clears the time stamp and all ``clk`` registers, and starts a clear sweep in every channel (512 cycles) so the histograms start at zero. The ``pclk`` side answers a pending transfer, and every transfer during the reset, with ``apb_pslverr``. A ``pclk`` reset alone abandons a pending transfer and holds ``apb_pready`` low; the acquisition and the descriptor drain go on.
+**Reset of one domain alone.** A ``clk`` reset alone stops the acquisition, empties the descriptor FIFO, clears the time stamp and all ``clk`` registers, and starts a clear sweep in every channel (512 cycles) so the histograms start at zero. The ``pclk`` side answers a pending transfer, and every transfer during the reset, with ``apb_pslverr``; in release 1.4 a pending transfer whose answer has already passed the answer synchronizer ends with that answer. A ``pclk`` reset alone abandons a pending transfer and holds ``apb_pready`` low; the acquisition and the descriptor drain go on.
 
 Pipeline
 --------
@@ -144,7 +144,9 @@ Pulse descriptors are merged round-robin from the four input buffers into the FI
 APB bridge
 ----------
 
-The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` half sees the request through a two-flop synchronizer and one more register (two in release 1.4, see *Resets*), performs the access on the top registers or over a channel's ``cfg_*`` port, stores read data and status, and toggles an acknowledge. The ``pclk`` half sees that the same way and raises ``apb_pready`` for one cycle. The held address, data and result cross as data qualified by the toggles, stable while they cross.
+The ``pclk`` half holds each transfer, toggles a request and waits. The ``clk`` half sees the request through a two-flop synchronizer and one more register, performs the access on the top registers or over a channel's ``cfg_*`` port, stores read data and status, and toggles an acknowledge. The ``pclk`` half sees that the same way and raises ``apb_pready`` for one cycle. The held address, data and result cross as data qualified by the toggles, stable while they cross. In release 1.4 the register behind the synchronizer is the one that lets ``pclk_live`` fall first (see *Resets*); the request words load at that register's edge, and the access runs in the cycle in which it is accepted, so a request takes as many ``clk`` cycles as before.
+
+A top register's answer toggles 3 to 4 ``clk`` cycles after the start edge, 22.5 to 33.3 ns at the rated periods, so the ``pclk`` half sees it after the third ``pclk`` edge from the start edge and the transfer takes 6 ``pclk`` cycles. A channel word or ``CLEAR`` runs 5 ``clk`` cycles longer: its answer toggles 66.7 to 75 ns after the start edge at 8.333 ns, and is seen after the fifth edge (8 cycles), but 60 to 67.5 ns after it at 7.5 ns, where the third ``pclk`` edge falls near 60 ns and a ``pclk`` that is not locked to ``clk`` can let it be seen after the fourth. In release 1.4 the ``pclk`` half therefore holds an answer without error to a channel word or ``CLEAR`` until the fifth edge has passed (``long_transfer`` and a count of edges), so that such a transfer takes 8 cycles at both rated periods. A refused access ends as soon as its answer arrives.
 
 A transfer starts on ``apb_psel`` while the bridge is idle, whether ``apb_penable`` is already high or not. An access whose setup phase falls while the ``pclk`` half is still in reset is therefore started in its access phase, and ``apb_pready`` stays low until it completes (design review R5).
 
@@ -521,17 +523,17 @@ Every offset is at or above its E at slow. The larger ones come from the last si
 Repair of release 1.3 (release 1.4)
 -----------------------------------
 
-Release 1.4 is release 1.3 with three defects repaired, laid out again as ``ppm_channel_133fix`` and ``cygnus_ppm_133fix`` with release 1.3's clocks, SRAMs, outline, top ports, pins and pin order, and the partition's pins and pin plan. The RTL, model and bench changes are a patch (``grade133fix/rtl.patch``) that the build applies to a copy of release 1.3's sources; ``make repair-diff`` shows it. Each repair has a test that fails on release 1.3 and passes on release 1.4 (design review, rows D1 to D3).
+Release 1.4 is release 1.3 with its defects repaired, laid out again as ``ppm_channel_133fix`` and ``cygnus_ppm_133fix`` with release 1.3's clocks, SRAMs, outline, top ports, pins and pin order, and the partition's pins and pin plan. The RTL, model and bench changes are a patch (``grade133fix/rtl.patch``) that the build applies to a copy of release 1.3's sources; ``make repair-diff`` shows it. Each repair has a test that fails on release 1.3, or for the two faults of the APB handshake that its first sources still had, on those sources (commit 8665f57), and passes on release 1.4 (design review, rows D1 to D5).
 
-**APB handshake and the resets.** Built as described under *Clocks, modes and resets*. The ``clk`` half gains three registers: the register behind the request synchronizer and the two of ``pclk_live``. The extra register adds one ``clk`` cycle to the request path, which at 7.5 ns keeps every transfer within the ``pclk`` cycle in which it ended before: a top register takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8, counted at the bridge in the top bench's ``registers``, ``reset_clk``, ``reset_pclk`` and ``reset_both`` runs. The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders: on release 1.3 it sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``, on release 1.4 neither (run rs01).
+**APB handshake and the resets.** Built as described under *Clocks, modes and resets* and *APB bridge*. The ``clk`` half gains three registers, the register behind the request synchronizer and the two of ``pclk_live``, and loses the register that started the access a cycle after it was accepted. The answer word and its error flag have no reset. The ``pclk`` half gains ``clk_up``, ``long_transfer`` and a 3-bit count of edges. A top register or a refused access takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8 at both rated ``clk`` periods. The top bench's ``lengths`` run holds every transfer to these lengths in 24 rounds of back-to-back transfers (top registers, channel settings, status and counters, histogram words, unmapped words, writes to read-only words, readout and ``CLEAR`` during an acquisition, ``CLEAR``, ``START`` and ``STOP``), six at each of ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns: 1,134 transfers of 6 cycles and 240 of 8 (run ln01). The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders, and lets ``rst_n`` fall 50 ps before the ``pclk`` edge that takes the answer to a read of ``GATE_WIDTH`` while what the reset changes of the answer word, or of its error flag, reaches the bridge 100 ps late, or neither does. A read must end with ``apb_pslverr`` or with the whole word. On release 1.3 the bench sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``; on release 1.4 it sees none of these (runs rs01, rs02).
 
 **Pulse age.** Built as described under *Pulses* (*Time stamps*). The top's capture register takes the upper 23 bits of the age every cycle and, with the pulse, sums the upper 23 bits of the stamp both with and without the carry of the lower 25, so that the capture cycle adds 25 bits and selects, as in release 1.3. The partition gains 48 registers (1,695) and the top 256 (2,502) at synthesis, and the partition's placed utilization is 52.8% against 52.3% in release 1.3. A first build that kept 48 bits in both queue entries placed at 53.3%, over the outline's 52% +- 1 (f01). The long-pulse bench (``scripts/long_pulse.sh``, Verilator) holds one pulse open in all four channels for 2^25 + 6,000 cycles through chained windows and checks ``TRIG_TIME`` at the first three triggers and every descriptor's stamp: on release 1.3 all four stamps are 2^25 cycles late, on release 1.4 all four equal the first trigger's stamp (run lg01).
 
 **Scan.** The top's scan stage takes the partition's chain lengths from ``ppm_channel_scan.tcl``, written beside the partition's abstract by ``scripts/scan_partition_report.tcl``, which traces the partition's chains in the database that the abstract comes from. Each ``clk`` chain of the top gets an equal share of all ``clk`` registers, partition registers counted in, and the floorplan and scan check fails when the chains of one clock differ by more than one register.
 
-**Top mutants.** The top's bench catches 23 of the 30 drawn mutants, under the bar of 26; the seven survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and a write waiting while the clock is stopped, and catches a request synchronizer stage that keeps its value through reset: the waiting write would be performed twice and a later read would take the extra answer. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all three undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
+**Top mutants.** The top's bench catches 23 of the 30 drawn mutants, under the bar of 26; the seven survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and, in turn, a channel write or a top register read waiting while the clock is stopped. It catches a request synchronizer stage that keeps its value through reset: the waiting transfer is performed twice, and the repeated answer of the write reaches the next read at some phases of the clocks, while the top read's two answers come one ``clk`` cycle apart and can pass the synchronizer unseen, so that the read never ends. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all three undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
 
-**Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own placement and clock-tree stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after the setup repair and repair again by sizing alone (``repair.tcl``). The global-route stage repairs inside an incremental route, where removing buffers crashed the session, so it only sizes again. The route stage is release 1.3's. The top's ECO stage repairs by sizing and pin swaps alone, since rebuffering and buffer removal each stopped it on RSZ-0074. It also sizes up by one step every buffer of a clock branch whose registers arrive more than 0.45 ns after their clock's mean at slow: the ``pclk`` registers of the crossings stand beside their ``clk`` partners near the die's centre, 1.1 mm from the APB block, and the request toggle, a port register, arrived 0.61 ns after the port registers' mean against sign-off's bound of 0.6 ns (x02). A clock port whose load reads over 0.160 ns of slew at slow drives a ``buf_16`` beside it, since the rebuilt top's first ``clk`` repeater stood 380 um from the port (x02). The partition's ECO stage (``eco_partition.tcl``) does not call the resizer's setup repair, which stopped on RSZ-0074 there too and whose estimates read 0.3 ns better than sign-off's extraction of its result. On sign-off's parasitics it removes buffers that drive only the next cell of a failing path, clocks a failing register later through one to three ``buf_2`` cells where every path that the register launches has 0.5 ns to spare beyond its miss, and gives the far loads of a slow clock driver a repeater halfway along the routed wire, at the nearest point clear of the SRAMs: Metal1 to Metal4 cannot cross an SRAM, so a clock wire from above the SRAMs to the channel between the CCDF SRAMs runs round them, about 1 mm long (``wires.tcl`` walks the wire). The partition's dB converter, an 8 x 10 bit multiplier and a 22-bit sum in one cycle, needs all of that: its capture registers ``u_db.table_mantissa`` are clocked two or three stages later (x01). The run record f01 gives the builds that led to the release's layout, x01 and x02 those of the partition's ECO stage.
+**Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own placement and clock-tree stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after the setup repair and repair again by sizing alone (``repair.tcl``). The global-route stage repairs inside an incremental route, where removing buffers crashed the session, so it only sizes again. The route stage is release 1.3's. The top's ECO stage repairs by sizing and pin swaps alone, since rebuffering and buffer removal each stopped it on RSZ-0074. It also sizes up by one step every buffer of a clock branch whose registers arrive more than 0.45 ns after their clock's mean at slow: the ``pclk`` registers of the crossings stand beside their ``clk`` partners near the die's centre, 1.1 mm from the APB block, and the request toggle, a port register, arrived 0.61 ns after the port registers' mean against sign-off's bound of 0.6 ns (x02). A clock port whose load reads over 0.163 ns of slew at slow on sign-off's extraction drives a ``buf_16`` beside it, since the rebuilt top's first ``clk`` repeater stood 380 um from the port (x02), and a clock driver whose load reads over 0.163 ns goes one size up. The threshold is the bound of 0.165 ns less 1%: a net that the stage leaves alone keeps sign-off's figure, while sizing a driver routes its input net again, and in a channel that route can come out longer (so18). A long-wire repeater of the tree stage (``clkbuf_slew_N``) that is its driver's only load and drives only the next clock buffer, within 150 um of that driver, is taken out. The tree stage gives the loads of a long clock wire a repeater halfway between the driver and their centre, and where the loads lie on all sides of the driver that point is beside it: three such repeaters in a row gave the descriptor FIFO's port registers a ``clk`` port skew of 0.570 ns against sign-off's 0.5 on the top rebuilt with the mended handshake; with two taken out it reads 0.441 ns (so18). The tree's delay chains look the same and are meant, so the rule goes by the repeaters' name. The partition's ECO stage (``eco_partition.tcl``) does not call the resizer's setup repair, which stopped on RSZ-0074 there too and whose estimates read 0.3 ns better than sign-off's extraction of its result. On sign-off's parasitics it removes buffers that drive only the next cell of a failing path, clocks a failing register later through one to three ``buf_2`` cells where every path that the register launches has 0.5 ns to spare beyond its miss, and gives the far loads of a slow clock driver a repeater halfway along the routed wire, at the nearest point clear of the SRAMs: Metal1 to Metal4 cannot cross an SRAM, so a clock wire from above the SRAMs to the channel between the CCDF SRAMs runs round them, about 1 mm long (``wires.tcl`` walks the wire). The partition's dB converter, an 8 x 10 bit multiplier and a 22-bit sum in one cycle, needs all of that: its capture registers ``u_db.table_mantissa`` are clocked two or three stages later (x01). The run record f01 gives the builds that led to the release's layout, x01 and x02 those of the partition's ECO stage.
 
 Size and FIR_TAPS
 -----------------
@@ -702,7 +704,7 @@ The table gives, for each port group, the worst figure over its pins at each pla
 Scan
 ----
 
-Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1, and 1,838 with 1,695 in each partition in release 1.4, so a full load takes 1,838 shift cycles there; releases 1.2 and 1.3 were stitched with release 1.0's partition length and hold 1,742 and 1,774); the ``pclk`` chain holds all 92 ``pclk`` registers, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1, and 1,838 (chains 0 to 3) and 1,837 (chain 4) with 1,695 in each partition in release 1.4, so a full load takes 1,838 shift cycles there; releases 1.2 and 1.3 were stitched with release 1.0's partition length and hold 1,742 and 1,774); the ``pclk`` chain holds all ``pclk`` registers, 92 and 96 in release 1.4, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
 
 Verification
 ------------
@@ -794,8 +796,6 @@ The queue's second entry, which no input at the top can fill (*Pulses*), is fill
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
-
-**Answer word cleared by rst_n as it is taken (release 1.4).** The answer word and its error flag are ``clk`` registers that ``rst_n`` clears, and the ``pclk`` side takes them two ``pclk`` edges after the answer toggle. If ``rst_n`` falls within the setup time of the ``pclk`` edge that takes a genuine answer, ``apb_prdata`` and ``apb_pslverr`` can take a mix of the answer and the reset values. This is the one place where an asynchronous clear of one domain still changes what a register of the other samples in the same cycle; no register of the handshake's control does. Closing it would need a ``pclk`` cycle of notice of ``rst_n`` before any answer is taken, which would lengthen every transfer. The reset-skew bench does not reach it.
 
 **Hold padding on the pulse-histogram increment.** The partition's worst setup path at sign-off (run so05, +0.261 ns at slow) runs from the pulse-histogram count register ``count[0]`` through the 32-bit saturating increment to ``A_DIN[30]`` of the pulse-histogram SRAM. Three hold-delay cells (sg13g2_dlygate4sd3_1) on it add 2.07 ns at slow. The flow's hold repair inserted them at the clock-tree stage to meet the SRAM's input hold time, which is 0.64 to 0.84 ns at slow on these paths. The table gives the hold slack of the check each one serves with the cell and with its delay set to zero (hold study h01, on sign-off's extraction of so05).
 

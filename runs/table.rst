@@ -547,3 +547,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0
      - 8.55 mW / 40.29 mW
      - ``so17_release_14_clean.rst``
+   * - so18
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - the top laid out again with the APB handshake mended; ECO takes out serial clock repeaters and sizes clock drivers above 0.163 ns only; partition passes, top open on mutants alone (23 of 30); every own script passes
+     - +0.025 / +0.364
+     - 0 / 0
+     - +0.034 / +0.035
+     - 0
+     - 0
+     - 8.55 mW / 40.23 mW
+     - ``so18_release_14.rst``
