@@ -83,7 +83,7 @@ The partition's five surviving mutants and the argument for each are in the spec
 - Thin margins: the partition's setup slack is +0.025 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01), and its hold at fast is +0.034 ns at one of those registers' scan inputs. The clock-slew checks pass by 1 ps in the partition (0.164 ns at `clkbuf_far_05940/A`) and by 3 ps at the top (0.162 ns), where the ECO stage leaves a clock driver alone below 0.163 ns, since sizing one in the channel routed its input net again and longer (so18).
 - `clk_up` is a one-register synchronizer of the `clk` reset on `pclk`, chosen so that the refusal of a spoiled answer comes a `pclk` edge before the answer can be taken without lengthening a transfer; it relies on a whole `pclk` cycle of settling time rather than a second register (specification, *Clocks, modes and resets*).
 - `make signoff` now fails the floorplan and scan check on the tops of releases 1.2 and 1.3, whose chains are unbalanced; their files stay as released.
-- `signoff run --release` was not run: it fails on any open item, here the top's mutants row. HANDOFF_SENTENCE As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.099 ns in so18's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
+- `signoff run --release` was not run: it fails on any open item, here the top's mutants row. The hand-off views are built from so18 (`runs/handoff_manifest_1.4.rst`); their LEFs were not compared with release 1.3's views in this build. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.099 ns in so18's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
 - No script or patch of an earlier ECO or metal change is left unused by the new layout: releases 1.1 to 1.3 still build with their own, and release 1.4's top is laid out again from its synthesis.
 
 ## Release 1.3
@@ -191,7 +191,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 
 ## Hand-off
 
-`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. Release 1.3's are built by `make handoff-1.3` into `build/handoff_1.3`, and `runs/handoff_manifest_1.3.rst` lists those of so11. Release 1.4's are built by `make handoff-1.4` into `build/handoff_1.4`, and `runs/handoff_manifest_1.4.rst` lists those of so16; its fast partition view reads its own corner's clock-to-output (`cfg_ack` at the smallest input slew: 1.06 ns fast, 1.65 ns typical, 2.69 ns slow). The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. Release 1.3's are built by `make handoff-1.3` into `build/handoff_1.3`, and `runs/handoff_manifest_1.3.rst` lists those of so11. Release 1.4's are built by `make handoff-1.4` into `build/handoff_1.4`, and `runs/handoff_manifest_1.4.rst` lists those of so18; its fast partition view reads its own corner's clock-to-output (`cfg_ack` at the smallest input slew: 1.06 ns fast, 1.65 ns typical, 2.69 ns slow). The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
 
 ## Layout of the repository
 
