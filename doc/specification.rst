@@ -54,7 +54,7 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
-Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and the register that remembers the last request seen are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, the last-seen register follows the toggle and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them, so no reset changes them while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the gates before ``apb_pslverr``, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and the register that remembers the last request seen are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, the last-seen register follows the toggle and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them, so no reset changes them while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the few gates before the bridge's registers that read it, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
 
 Releases 1.0 to 1.3 clear the other side's synchronizer and last-seen register asynchronously, together with its toggle. The two registers can leave that clear at different instants, and an edge of their clock between the two can start an access with no transfer running or end a waiting transfer with stale data and no error (design review S1). Release 1.4 is built as above.
 

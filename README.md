@@ -186,7 +186,7 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
 - Release 1.3: `make lowpower` builds its two levels under `build/ppm_channel_133lp` and `build/cygnus_ppm_133lp` from release 1.2's sources with `grade133lp/rtl.patch` applied to a copy (`make lowpower-diff` prints the changes against release 1.2's sources). `make signoff` now runs the three chains side by side, `make signoff RELEASE=1.3` the new one alone. Release 1.3's chain signs off both levels and runs every own script on its top, and `scripts/check_clock_slew.sh` on both levels. The test command runs release 1.2's and release 1.3's steps in a group of their own beside the released levels' (`CI_GRADE_JOBS` threads, 4 by default); on 7293a25, with `CI_JOBS=6` and `CI_GRADE_JOBS=3` on a machine shared with a flow run, `.ci/run` passed 32 of 32 in 19 minutes from a clean clone with an empty HOME. On 58f5f7d, with the defaults, beside a hand-off run, it passed 32 of 32 in 17 minutes. On 796f692 and ce83e76, with the defaults, it passed 32 of 32 in 16 and 14 minutes.
-- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two own tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`); the transfer lengths are held by the top bench's `lengths` run, which sign-off runs with the others. The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, on 6bd8011 in 16 minutes (6, 3 and 3), and on 2fc04d0, which holds release 1.4's flow as built for so16, in 21 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build.
+- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two own tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`); the transfer lengths are held by the top bench's `lengths` run, which sign-off runs with the others. The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, on 6bd8011 in 16 minutes (6, 3 and 3), on 2fc04d0, which holds release 1.4's flow as built for so16, in 21 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build, and on f048f62, which holds the mended handshake and the bench's `lengths` run, in 19 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build.
 - `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone), `build/handoff_1.3` (`make handoff-1.3`) and `build/handoff_1.4` (`make handoff-1.4`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
 ## Hand-off
