@@ -289,7 +289,7 @@ Rows P1 to P4 are the reading of release 1.3, the power recovery of the 133 MHz 
 Release 1.4
 -----------
 
-Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4. Rows D4 and D5 are defects of the first sources of release 1.4 (commit 8665f57), mended before its top was laid out and signed off again; each closes when a test that fails on those sources passes on release 1.4's.
+Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4. Rows D4 and D5 are defects of the first sources of release 1.4 (commit 8665f57), and row D6 one of its second sources (commit 4fe0524), each mended before the top was laid out and signed off again; each closes when a test that fails on those sources passes on release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -330,4 +330,10 @@ Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes 
      - medium
      - The request words load at that register's edge and the access runs in the cycle in which it is accepted. The ``pclk`` side holds an answer without error to a channel word or ``CLEAR`` until the fifth ``pclk`` edge after the start edge, since at 7.5 ns it can arrive a cycle early.
      - Top bench, ``+test=lengths``: every transfer of 24 rounds of back-to-back transfers at ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns; fails on the first sources with 7 and 9 cycles at 8.333 ns, passes on release 1.4 (ln01)
+     - closed
+   * - D6
+     - The answer word has no reset but loads through a clock gate whose enable, ``access_done``, follows ``accept``, the XOR of ``request_settled`` and the last request seen, both cleared by ``rst_n``. While an answer waits for the ``pclk`` side both are 1, so if their clears land apart across a ``clk`` edge in the last ``pclk`` cycle before the bridge takes the answer, an access to address 0 runs and the word loads ``STATUS``, which the bridge takes with no error because ``clk_up`` has not yet seen the reset.
+     - high
+     - ``request_pending`` replaces the last request seen: a change of the toggle sets it, the access clears it, and it is 0 whenever no request waits, so no order of ``rst_n``'s clears raises ``accept`` while an answer waits.
+     - ``scripts/reset_skew.sh``: ``rst_n`` 50 ps before a ``clk`` edge in the last ``pclk`` cycle before a read's answer is taken, the clears of ``request_settled`` and ``pclk_live`` (and of the synchronizer's output) 100 ps late, or none, for ``GATE_WIDTH`` and a channel word; on the second sources four of the six cases end with ``STATUS`` and no error, on release 1.4 all end with the whole word (rs03)
      - closed

@@ -38,7 +38,8 @@ done
 echo "SKEW design $design, bench $bench"
 
 # COMPILE AND RUN
-timeout 600 iverilog -g2012 -DFUNCTIONAL -o "$out/skew.vvp" -s cygnus_ppm_reset_skew_tb \
+# SKEW_DEFINES adds macros, such as -DSKEW_RELEASE_13 for release 1.3's sources
+timeout 600 iverilog -g2012 -DFUNCTIONAL ${SKEW_DEFINES:-} -o "$out/skew.vvp" -s cygnus_ppm_reset_skew_tb \
   "$bench" $files "${models[@]}" > "$out/compile.log" 2>&1
 status=$?
 [ $status -eq 0 ] || { tail -20 "$out/compile.log"; fail "compilation ended with status $status (see $out/compile.log)"; }

@@ -124,7 +124,8 @@ repair_steps() {
     signoff run signoff/cygnus_ppm_133fix.toml -j "$REPAIR_JOBS" --only lock,design,bench --out "$OUT/cygnus_ppm_133fix"
   step reset_skew env SKEW_DIR="$OUT/reset_skew" scripts/reset_skew.sh
   step reset_skew_fault_13 \
-    env SKEW_EXPECT=fault SKEW_DIR="$OUT/reset_skew_13" SKEW_DESIGN=designs/cygnus_ppm_133lp.json scripts/reset_skew.sh
+    env SKEW_EXPECT=fault SKEW_DEFINES=-DSKEW_RELEASE_13 SKEW_DIR="$OUT/reset_skew_13" \
+      SKEW_DESIGN=designs/cygnus_ppm_133lp.json scripts/reset_skew.sh
   step long_pulse env THREADS="$REPAIR_JOBS" scripts/long_pulse.sh build/grade133fix/src "$OUT/long_pulse"
   step long_pulse_fault_13 \
     env THREADS="$REPAIR_JOBS" LONG_PULSE_EXPECT=fault scripts/long_pulse.sh build/grade133lp/src "$OUT/long_pulse_13" \

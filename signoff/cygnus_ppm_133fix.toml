@@ -72,7 +72,7 @@ reason = "in test mode the tester drives both reset pins straight to every regis
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in its own domain and in the other domain's half of the APB handshake; there the other domain's reset clears only the answer state on clk and the request toggle and held request word on pclk, whose receivers are synchronizers or registers of the reset that clears them, and reaches the registers that compare the toggles, the answer word's receivers and the transfer state only as synchronized data, so its assertion never changes what a register of the other reset samples between two of its edges"
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in its own domain and in the other domain's half of the APB handshake; there the other domain's reset clears only the answer state on clk and the request toggle and held request word on pclk, whose receivers are synchronizers or registers of the reset that clears them, and reaches the registers that compare the toggles, the answer word's receivers and the transfer state only as synchronized data, so its assertion never changes what a register of the other reset samples between two of its edges; in its own domain rst_n clears the request flags to values that hold the answer word's load enable at 0 while an answer waits for the pclk side, in whatever order clears within a clk period land, so it does not change the word that the pclk side may take either"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,7 +87,7 @@ reason = "request words held from the pclk edge that toggles the request until t
 [[crossing]]
 scheme = "qualified"
 from = ["response_rdata", "response_error"]
-reason = "answer word and error flag, held from the clk edge that toggles the answer until the next access, which starts only after the pclk side has taken them, and changed by no reset; the pclk side reads them only while the synchronized toggle shows an answer"
+reason = "answer word and error flag, held from the clk edge that toggles the answer until the next access, which starts only after the pclk side has taken them, and changed by no reset: they have none, and their load enable is 0 while no access runs and is raised by no clear of rst_n; the pclk side reads them only while the synchronized toggle shows an answer"
 
 # SCAN
 [[inserted]]
