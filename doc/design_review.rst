@@ -289,7 +289,7 @@ Rows P1 to P4 are the reading of release 1.3, the power recovery of the 133 MHz 
 Release 1.4
 -----------
 
-Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4. Rows D4 and D5 are defects of the first sources of release 1.4 (commit 8665f57), and row D6 one of its second sources (commit 4fe0524), each mended before the top was laid out and signed off again; each closes when a test that fails on those sources passes on release 1.4's.
+Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes when a test that fails on release 1.3 passes on release 1.4. Rows D4 and D5 are defects of the first sources of release 1.4 (commit 8665f57), and rows D6 and D7 defects of its second sources (commit 4fe0524), each mended before the top was laid out and signed off again; each closes when a test that fails on those sources passes on release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -336,4 +336,10 @@ Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes 
      - high
      - ``request_pending`` replaces the last request seen: a change of the toggle sets it, the access clears it, and it is 0 whenever no request waits, so no order of ``rst_n``'s clears raises ``accept`` while an answer waits.
      - ``scripts/reset_skew.sh``: ``rst_n`` 50 ps before a ``clk`` edge in the last ``pclk`` cycle before a read's answer is taken, the clears of ``request_settled`` and ``pclk_live`` (and of the synchronizer's output) 100 ps late, or none, for ``GATE_WIDTH`` and a channel word; on the second sources four of the six cases end with ``STATUS`` and no error, on release 1.4 all end with the whole word (rs03)
+     - closed
+   * - D7
+     - The held request word has no ``presetn`` reset but loads through a clock gate whose enable, ``start``, is ``apb_psel`` while the bridge is idle, and idle was ``~waiting & ~apb_pready``, both cleared by ``presetn``. ``presetn`` falling during a write therefore makes the bridge idle at once: if ``apb_psel`` is still 1 at the next ``pclk`` edge, even for 100 ps as a master that ``presetn`` also resets lets it fall, the word reloads from the bus while the ``clk`` side may be taking it, and the ``clk`` side writes the new address and data.
+     - high
+     - ``idle`` is a register that ``presetn`` clears and that is 0 while a transfer waits, so no transfer starts while ``presetn`` is low or in the cycle after the bridge leaves reset, and no order of the clears starts one.
+     - ``scripts/reset_skew.sh``: ``presetn`` 50 ps before the first ``pclk`` edge after a write to ``GATE_DELAY`` starts, the bus changed to a write of 0x77 to ``GATE_WIDTH`` and ``apb_psel`` falling 100 ps later or at once, at three clock phases; on the second sources one phase writes 0x77 to ``GATE_WIDTH``, on release 1.4 none does (rs03)
      - closed

@@ -54,7 +54,7 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
-Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and ``request_pending``, which a change of the toggle sets and the access clears, are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, a change of the toggle is dropped and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them. Their load enable is 0 while no access runs, and ``rst_n``'s clears cannot raise it: an access needs ``request_pending``, which is 0 while an answer waits, and ``rst_n`` clears it, ``busy`` and ``pclk_live`` to values that hold the access off, in whatever order the clears land. A change of the toggle that the others' clears make at a ``clk`` edge before ``request_pending``'s own clear lands can set it only until that clear lands, before the next edge if the clears land within a ``clk`` period of each other. So no reset changes the word or the flag while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the few gates before the bridge's registers that read it, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and ``request_pending``, which a change of the toggle sets and the access clears, are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, a change of the toggle is dropped and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. ``presetn`` does not clear the held request word, which the ``clk`` side may be loading for a transfer that was pending when ``presetn`` fell. The word loads only as a transfer starts, and a transfer starts only while ``idle``, a register that ``presetn`` clears, is 1: no transfer starts from the moment ``presetn`` falls to the cycle after the bridge leaves reset, so no clear of the transfer state, in whatever order the clears land, reloads the word from a bus that the master may be changing as ``presetn`` falls. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them. Their load enable is 0 while no access runs, and ``rst_n``'s clears cannot raise it: an access needs ``request_pending``, which is 0 while an answer waits, and ``rst_n`` clears it, ``busy`` and ``pclk_live`` to values that hold the access off, in whatever order the clears land. A change of the toggle that the others' clears make at a ``clk`` edge before ``request_pending``'s own clear lands can set it only until that clear lands, before the next edge if the clears land within a ``clk`` period of each other. So no reset changes the word or the flag while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the few gates before the bridge's registers that read it, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
 
 Releases 1.0 to 1.3 clear the other side's synchronizer and last-seen register asynchronously, together with its toggle. The two registers can leave that clear at different instants, and an edge of their clock between the two can start an access with no transfer running or end a waiting transfer with stale data and no error (design review S1). Release 1.4 is built as above.
 
@@ -525,13 +525,13 @@ Repair of release 1.3 (release 1.4)
 
 Release 1.4 is release 1.3 with its defects repaired, laid out again as ``ppm_channel_133fix`` and ``cygnus_ppm_133fix`` with release 1.3's clocks, SRAMs, outline, top ports, pins and pin order, and the partition's pins and pin plan. The RTL, model and bench changes are a patch (``grade133fix/rtl.patch``) that the build applies to a copy of release 1.3's sources; ``make repair-diff`` shows it. Each repair has a test that fails on release 1.3, or for the two faults of the APB handshake that its first sources still had, on those sources (commit 8665f57), and passes on release 1.4 (design review, rows D1 to D5).
 
-**APB handshake and the resets.** Built as described under *Clocks, modes and resets* and *APB bridge*. The ``clk`` half gains three registers, the register behind the request synchronizer and the two of ``pclk_live``, holds ``request_pending`` in place of the register of the last request seen, and loses the register that started the access a cycle after it was accepted. The answer word and its error flag have no reset. The ``pclk`` half gains ``clk_up``, ``long_transfer`` and a 3-bit count of edges. A top register or a refused access takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8 at both rated ``clk`` periods. The top bench's ``lengths`` run holds every transfer to these lengths in 24 rounds of back-to-back transfers (top registers, channel settings, status and counters, histogram words, unmapped words, writes to read-only words, readout and ``CLEAR`` during an acquisition, ``CLEAR``, ``START`` and ``STOP``), six at each of ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns: 1,134 transfers of 6 cycles and 240 of 8 (run ln01). The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders, and lets ``rst_n`` fall 50 ps before the ``pclk`` edge that takes the answer to a read of ``GATE_WIDTH`` while what the reset changes of the answer word, or of its error flag, reaches the bridge 100 ps late, or neither does. It also lets ``rst_n`` fall 50 ps before a ``clk`` edge in the ``pclk`` cycle before the edge that takes the answer to a read of ``GATE_WIDTH`` or of channel 0's ``THRESH``, while the clears of ``request_settled`` and ``pclk_live``, or of these and the synchronizer's output, land 100 ps after the others, or none does. A read must end with ``apb_pslverr`` or with the whole word. On release 1.3 the bench sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``; on release 1.4 it sees none of these in its 13 cases (runs rs01, rs02, rs03).
+**APB handshake and the resets.** Built as described under *Clocks, modes and resets* and *APB bridge*. The ``clk`` half gains three registers, the register behind the request synchronizer and the two of ``pclk_live``, holds ``request_pending`` in place of the register of the last request seen, and loses the register that started the access a cycle after it was accepted. The answer word and its error flag have no reset. The ``pclk`` half gains ``clk_up``, ``long_transfer``, a 3-bit count of edges and ``idle``. A top register or a refused access takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8 at both rated ``clk`` periods. The top bench's ``lengths`` run holds every transfer to these lengths in 24 rounds of back-to-back transfers (top registers, channel settings, status and counters, histogram words, unmapped words, writes to read-only words, readout and ``CLEAR`` during an acquisition, ``CLEAR``, ``START`` and ``STOP``), six at each of ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns: 1,134 transfers of 6 cycles and 240 of 8 (run ln01). The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders, and lets ``rst_n`` fall 50 ps before the ``pclk`` edge that takes the answer to a read of ``GATE_WIDTH`` while what the reset changes of the answer word, or of its error flag, reaches the bridge 100 ps late, or neither does. It lets ``presetn`` fall 50 ps before the first ``pclk`` edge after a write to ``GATE_DELAY`` starts while the master drives another write on the bus and lets ``apb_psel`` fall 100 ps later or at once, at three clock phases; ``GATE_WIDTH`` must keep its value. It also lets ``rst_n`` fall 50 ps before a ``clk`` edge in the ``pclk`` cycle before the edge that takes the answer to a read of ``GATE_WIDTH`` or of channel 0's ``THRESH``, while the clears of ``request_settled`` and ``pclk_live``, or of these and the synchronizer's output, land 100 ps after the others, or none does. A read must end with ``apb_pslverr`` or with the whole word. On release 1.3 the bench sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``; on release 1.4 it sees none of these in its 19 cases (runs rs01, rs02, rs03).
 
 **Pulse age.** Built as described under *Pulses* (*Time stamps*). The top's capture register takes the upper 23 bits of the age every cycle and, with the pulse, sums the upper 23 bits of the stamp both with and without the carry of the lower 25, so that the capture cycle adds 25 bits and selects, as in release 1.3. The partition gains 48 registers (1,695) and the top 256 (2,502) at synthesis, and the partition's placed utilization is 52.8% against 52.3% in release 1.3. A first build that kept 48 bits in both queue entries placed at 53.3%, over the outline's 52% +- 1 (f01). The long-pulse bench (``scripts/long_pulse.sh``, Verilator) holds one pulse open in all four channels for 2^25 + 6,000 cycles through chained windows and checks ``TRIG_TIME`` at the first three triggers and every descriptor's stamp: on release 1.3 all four stamps are 2^25 cycles late, on release 1.4 all four equal the first trigger's stamp (run lg01).
 
 **Scan.** The top's scan stage takes the partition's chain lengths from ``ppm_channel_scan.tcl``, written beside the partition's abstract by ``scripts/scan_partition_report.tcl``, which traces the partition's chains in the database that the abstract comes from. Each ``clk`` chain of the top gets an equal share of all ``clk`` registers, partition registers counted in, and the floorplan and scan check fails when the chains of one clock differ by more than one register.
 
-**Top mutants.** The top's bench catches 23 of the 30 drawn mutants, under the bar of 26; the seven survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and, in turn, a channel write or a top register read waiting while the clock is stopped. It catches a request synchronizer stage that keeps its value through reset: the waiting transfer is performed twice, and the repeated answer of the write reaches the next read at some phases of the clocks, while the top read's two answers come one ``clk`` cycle apart and can pass the synchronizer unseen, so that the read never ends. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all three undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
+**Top mutants.** The top's bench catches 22 of the 30 drawn mutants, under the bar of 26; the eight survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and, in turn, a channel write or a top register read waiting while the clock is stopped. It catches a request synchronizer stage that keeps its value through reset: the waiting transfer is performed twice, and the repeated answer of the write reaches the next read at some phases of the clocks, while the top read's two answers come one ``clk`` cycle apart and can pass the synchronizer unseen, so that the read never ends. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). A fourth, drawn since ``request_pending`` replaced the register of the last request seen, inverts ``request_change`` in the receiver's ``request_waiting``: the request words then load in every ``clk`` cycle but the two in which a request is taken. The ``pclk`` side changes them only at the edge that toggles the request, at least two ``clk`` edges before the synchronizer shows the toggle, and the ``clk`` side reads them only in the access cycle, so every access reads the same words; the difference lies only in when the registers load, which a simulation of the RTL does not show at the ports. Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all four undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
 
 **Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own placement and clock-tree stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after the setup repair and repair again by sizing alone (``repair.tcl``). The global-route stage repairs inside an incremental route, where removing buffers crashed the session, so it only sizes again. The route stage is release 1.3's. The top's ECO stage repairs by sizing and pin swaps alone, since rebuffering and buffer removal each stopped it on RSZ-0074. It also sizes up by one step every buffer of a clock branch whose registers arrive more than 0.45 ns after their clock's mean at slow: the ``pclk`` registers of the crossings stand beside their ``clk`` partners near the die's centre, 1.1 mm from the APB block, and the request toggle, a port register, arrived 0.61 ns after the port registers' mean against sign-off's bound of 0.6 ns (x02). A clock port whose load reads over 0.163 ns of slew at slow on sign-off's extraction drives a ``buf_16`` beside it, since the rebuilt top's first ``clk`` repeater stood 380 um from the port (x02), and a clock driver whose load reads over 0.163 ns goes one size up. The threshold is the bound of 0.165 ns less 1%: a net that the stage leaves alone keeps sign-off's figure, while sizing a driver routes its input net again, and in a channel that route can come out longer (so18). A long-wire repeater of the tree stage (``clkbuf_slew_N``) that is its driver's only load and drives only the next clock buffer, within 150 um of that driver, is taken out. The tree stage gives the loads of a long clock wire a repeater halfway between the driver and their centre, and where the loads lie on all sides of the driver that point is beside it: three such repeaters in a row gave the descriptor FIFO's port registers a ``clk`` port skew of 0.570 ns against sign-off's 0.5 on the top rebuilt with the mended handshake; with two taken out it reads 0.441 ns (so18). The tree's delay chains look the same and are meant, so the rule goes by the repeaters' name. The partition's ECO stage (``eco_partition.tcl``) does not call the resizer's setup repair, which stopped on RSZ-0074 there too and whose estimates read 0.3 ns better than sign-off's extraction of its result. On sign-off's parasitics it removes buffers that drive only the next cell of a failing path, clocks a failing register later through one to three ``buf_2`` cells where every path that the register launches has 0.5 ns to spare beyond its miss, and gives the far loads of a slow clock driver a repeater halfway along the routed wire, at the nearest point clear of the SRAMs: Metal1 to Metal4 cannot cross an SRAM, so a clock wire from above the SRAMs to the channel between the CCDF SRAMs runs round them, about 1 mm long (``wires.tcl`` walks the wire). The partition's dB converter, an 8 x 10 bit multiplier and a 22-bit sum in one cycle, needs all of that: its capture registers ``u_db.table_mantissa`` are clocked two or three stages later (x01). The run record f01 gives the builds that led to the release's layout, x01 and x02 those of the partition's ECO stage.
 

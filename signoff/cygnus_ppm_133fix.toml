@@ -82,7 +82,7 @@ reason = "APB request toggle (pclk to clk) and response toggle (clk to pclk), ea
 [[crossing]]
 scheme = "qualified"
 from = ["request_addr", "request_write", "request_wdata"]
-reason = "request words held from the pclk edge that toggles the request until the answer returns; the clk side loads them while the synchronized toggle waits to be accepted"
+reason = "request words held from the pclk edge that toggles the request until the answer returns, and reloaded only as a transfer starts, which no clear of presetn can make happen while one waits; the clk side loads them while the synchronized toggle waits to be accepted"
 
 [[crossing]]
 scheme = "qualified"
