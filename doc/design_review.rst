@@ -340,6 +340,6 @@ Rows D1 to D3 are defects of release 1.3 that release 1.4 repairs. A row closes 
    * - D7
      - The held request word has no ``presetn`` reset but loads through a clock gate whose enable, ``start``, is ``apb_psel`` while the bridge is idle, and idle was ``~waiting & ~apb_pready``, both cleared by ``presetn``. ``presetn`` falling during a write therefore makes the bridge idle at once: if ``apb_psel`` is still 1 at the next ``pclk`` edge, even for 100 ps as a master that ``presetn`` also resets lets it fall, the word reloads from the bus while the ``clk`` side may be taking it, and the ``clk`` side writes the new address and data.
      - high
-     - ``idle`` is a register that ``presetn`` clears and that is 0 while a transfer waits, so no transfer starts while ``presetn`` is low or in the cycle after the bridge leaves reset, and no order of the clears starts one.
+     - ``idle`` is a register that ``presetn`` clears and that is 0 while a transfer waits, so no transfer starts while ``presetn`` is low or in the cycle after the bridge leaves reset, and no order of the clears starts one. A transfer is forwarded only while ``clk_up`` is 1 too, since the first transfer after both resets now starts an edge later, where ``clk_running`` can still hold its reset value (specification, *Clocks, modes and resets*).
      - ``scripts/reset_skew.sh``: ``presetn`` 50 ps before the first ``pclk`` edge after a write to ``GATE_DELAY`` starts, the bus changed to a write of 0x77 to ``GATE_WIDTH`` and ``apb_psel`` falling 100 ps later or at once, at three clock phases; on the second sources one phase writes 0x77 to ``GATE_WIDTH``, on release 1.4 none does (rs03)
      - closed

@@ -54,7 +54,7 @@ Setup is signed off at slow_1p08V_125C with 5% OCV, and hold at the slow and fas
 
 **Resets.** ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a two-flop synchronizer of its own clock. The synchronized ``clk`` reset reaches the four partitions through one register stage each, the same for every channel, so all channels leave reset on the same cycle. The partition's ``rst_n`` port is therefore synchronous to ``clk``. Inside, the partition registers it once more, so that its own reset tree to about 1,900 registers gets a whole cycle rather than what is left after the top's wire; in test mode the pin drives that tree directly.
 
-Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and ``request_pending``, which a change of the toggle sets and the access clears, are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, a change of the toggle is dropped and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. ``presetn`` does not clear the held request word, which the ``clk`` side may be loading for a transfer that was pending when ``presetn`` fell. The word loads only as a transfer starts, and a transfer starts only while ``idle``, a register that ``presetn`` clears, is 1: no transfer starts from the moment ``presetn`` falls to the cycle after the bridge leaves reset, so no clear of the transfer state, in whatever order the clears land, reloads the word from a bus that the master may be changing as ``presetn`` falls. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them. Their load enable is 0 while no access runs, and ``rst_n``'s clears cannot raise it: an access needs ``request_pending``, which is 0 while an answer waits, and ``rst_n`` clears it, ``busy`` and ``pclk_live`` to values that hold the access off, in whatever order the clears land. A change of the toggle that the others' clears make at a ``clk`` edge before ``request_pending``'s own clear lands can set it only until that clear lands, before the next edge if the clears land within a ``clk`` period of each other. So no reset changes the word or the flag while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the few gates before the bridge's registers that read it, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
+Each reset is also synchronized into the other domain, where it clears only state that no register of the other reset reads between two of its edges. On the ``clk`` side, ``presetn`` clears the answer toggle and the flag that an answer is due, which only the ``pclk`` synchronizer and each other read. The request synchronizer, the register behind it and ``request_pending``, which a change of the toggle sets and the access clears, are reset by ``rst_n`` alone, and see ``presetn`` only as data: ``pclk_live``, a two-flop synchronizer of the synchronized ``presetn``, falls at the latest with the third ``clk`` edge after ``presetn`` falls. The request toggle, which ``presetn`` also clears, passes three registers, so its change is seen no earlier than that edge. While ``pclk_live`` is low, a change of the toggle is dropped and no request is accepted. On the ``pclk`` side, ``rst_n`` clears the request toggle and the held request word, which only ``clk`` registers read, and those are in reset then. The answer synchronizer and the last-seen register are reset by ``presetn`` alone. ``presetn`` does not clear the held request word, which the ``clk`` side may be loading for a transfer that was pending when ``presetn`` fell. The word loads only as a transfer starts, and a transfer starts only while ``idle``, a register that ``presetn`` clears, is 1: no transfer starts from the moment ``presetn`` falls to the cycle after the bridge leaves reset, so no clear of the transfer state, in whatever order the clears land, reloads the word from a bus that the master may be changing as ``presetn`` falls. The answer word and its error flag have no reset: they load only as an access ends, at the edge that toggles the answer, and hold until the next access, which starts only after the ``pclk`` side has taken them. Their load enable is 0 while no access runs, and ``rst_n``'s clears cannot raise it: an access needs ``request_pending``, which is 0 while an answer waits, and ``rst_n`` clears it, ``busy`` and ``pclk_live`` to values that hold the access off, in whatever order the clears land. A change of the toggle that the others' clears make at a ``clk`` edge before ``request_pending``'s own clear lands can set it only until that clear lands, before the next edge if the clears land within a ``clk`` period of each other. So no reset changes the word or the flag while the ``pclk`` side may take them. A ``clk`` reset clears the answer toggle, and that change reaches the ``pclk`` side through the synchronizer like an answer; a reset that falls as the ``clk`` side gives an answer can also spoil the word. The ``pclk`` half therefore watches two synchronized copies of the ``clk`` reset. ``clk_up``, one register behind the ``clk`` reset's synchronizer in the ``pclk`` domain, falls at least one ``pclk`` edge before the bridge can take an answer that the reset has spoiled or made up: such an answer changes the toggle no earlier than the reset falls, and must then pass the two registers of the answer synchronizer, while the synchronizer's output falls within one ``clk`` period of ``rst_n`` (the reset's bound in the constraints), well inside the ``pclk`` period less a register's setup and hold window. An answer taken while ``clk_up`` is low ends with ``apb_pslverr`` and no data. One register serves here because its output has a whole ``pclk`` cycle, less the few gates before the bridge's registers that read it, to settle, more than the second stage of a two-flop synchronizer gets on ``clk``. ``clk_running``, two registers behind the same synchronizer (synthesis merges its first register with ``clk_up``, which samples the same input), ends a transfer that is waiting when it falls with ``apb_pslverr``, and a transfer that starts while it is low ends with ``apb_pslverr`` at once. A transfer is forwarded to the ``clk`` side only while ``clk_up`` is 1 as well. ``presetn`` resets both to 1, so after both resets ``clk_running`` holds that value for two ``pclk`` edges; if the ``clk`` reset's synchronizer on ``pclk`` releases a cycle after the bridge leaves reset, ``clk_running`` then falls for one cycle after the request toggle has left reset, and a transfer forwarded just before would be abandoned while the ``clk`` side answers it, its answer reaching the next transfer. While ``clk_up`` is 0 and ``clk_running`` 1, a transfer waits at its start. A waiting transfer therefore ends with ``apb_pslverr`` on one path or the other, unless its answer has already passed the answer synchronizer when ``rst_n`` falls, in the ``pclk`` cycle before the one in which ``apb_pready`` is 1: it then ends with that whole answer, which no reset changes. Nothing that the ``pclk`` side samples can show the reset in that cycle except through an asynchronous path, which is what the handshake avoids. On release both toggles and everything that compares them agree in both domains. What each reset does at the ports is listed in the interface note (*Resets*).
 
 Releases 1.0 to 1.3 clear the other side's synchronizer and last-seen register asynchronously, together with its toggle. The two registers can leave that clear at different instants, and an edge of their clock between the two can start an access with no transfer running or end a waiting transfer with stale data and no error (design review S1). Release 1.4 is built as above.
 
@@ -525,7 +525,7 @@ Repair of release 1.3 (release 1.4)
 
 Release 1.4 is release 1.3 with its defects repaired, laid out again as ``ppm_channel_133fix`` and ``cygnus_ppm_133fix`` with release 1.3's clocks, SRAMs, outline, top ports, pins and pin order, and the partition's pins and pin plan. The RTL, model and bench changes are a patch (``grade133fix/rtl.patch``) that the build applies to a copy of release 1.3's sources; ``make repair-diff`` shows it. Each repair has a test that fails on release 1.3, or for the two faults of the APB handshake that its first sources still had, on those sources (commit 8665f57), and passes on release 1.4 (design review, rows D1 to D5).
 
-**APB handshake and the resets.** Built as described under *Clocks, modes and resets* and *APB bridge*. The ``clk`` half gains three registers, the register behind the request synchronizer and the two of ``pclk_live``, holds ``request_pending`` in place of the register of the last request seen, and loses the register that started the access a cycle after it was accepted. The answer word and its error flag have no reset. The ``pclk`` half gains ``clk_up``, ``long_transfer``, a 3-bit count of edges and ``idle``. A top register or a refused access takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8 at both rated ``clk`` periods. The top bench's ``lengths`` run holds every transfer to these lengths in 24 rounds of back-to-back transfers (top registers, channel settings, status and counters, histogram words, unmapped words, writes to read-only words, readout and ``CLEAR`` during an acquisition, ``CLEAR``, ``START`` and ``STOP``), six at each of ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns: 1,134 transfers of 6 cycles and 240 of 8 (run ln01). The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders, and lets ``rst_n`` fall 50 ps before the ``pclk`` edge that takes the answer to a read of ``GATE_WIDTH`` while what the reset changes of the answer word, or of its error flag, reaches the bridge 100 ps late, or neither does. It lets ``presetn`` fall 50 ps before the first ``pclk`` edge after a write to ``GATE_DELAY`` starts while the master drives another write on the bus and lets ``apb_psel`` fall 100 ps later or at once, at three clock phases; ``GATE_WIDTH`` must keep its value. It also lets ``rst_n`` fall 50 ps before a ``clk`` edge in the ``pclk`` cycle before the edge that takes the answer to a read of ``GATE_WIDTH`` or of channel 0's ``THRESH``, while the clears of ``request_settled`` and ``pclk_live``, or of these and the synchronizer's output, land 100 ps after the others, or none does. A read must end with ``apb_pslverr`` or with the whole word. On release 1.3 the bench sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``; on release 1.4 it sees none of these in its 19 cases (runs rs01, rs02, rs03).
+**APB handshake and the resets.** Built as described under *Clocks, modes and resets* and *APB bridge*. The ``clk`` half gains three registers, the register behind the request synchronizer and the two of ``pclk_live``, holds ``request_pending`` in place of the register of the last request seen, and loses the register that started the access a cycle after it was accepted. The answer word and its error flag have no reset. The ``pclk`` half gains ``clk_up``, which also holds a transfer at its start, ``long_transfer``, a 3-bit count of edges and ``idle``. A top register or a refused access takes 6 ``pclk`` cycles and a channel word or ``CLEAR`` 8 at both rated ``clk`` periods. The top bench's ``lengths`` run holds every transfer to these lengths in 24 rounds of back-to-back transfers (top registers, channel settings, status and counters, histogram words, unmapped words, writes to read-only words, readout and ``CLEAR`` during an acquisition, ``CLEAR``, ``START`` and ``STOP``), six at each of ``clk`` 8.333 and 7.5 ns with ``pclk`` at 19.9 and 20.1 ns: 1,134 transfers of 6 cycles and 240 of 8 (run ln01). The reset-skew bench (``scripts/reset_skew.sh``, Icarus) lets one of the two compared registers of each side keep its value 100 ps after a reset of the other domain that falls 50 ps before an edge, in both orders, and lets ``rst_n`` fall 50 ps before the ``pclk`` edge that takes the answer to a read of ``GATE_WIDTH`` while what the reset changes of the answer word, or of its error flag, reaches the bridge 100 ps late, or neither does. It lets ``presetn`` fall 50 ps before the first ``pclk`` edge after a write to ``GATE_DELAY`` starts while the master drives another write on the bus and lets ``apb_psel`` fall 100 ps later or at once, at three clock phases; ``GATE_WIDTH`` must keep its value. It also lets ``rst_n`` fall 50 ps before a ``clk`` edge in the ``pclk`` cycle before the edge that takes the answer to a read of ``GATE_WIDTH`` or of channel 0's ``THRESH``, while the clears of ``request_settled`` and ``pclk_live``, or of these and the synchronizer's output, land 100 ps after the others, or none does. A read must end with ``apb_pslverr`` or with the whole word. On release 1.3 the bench sees an access to address 0 with no transfer running and a pending read that ends without ``apb_pslverr``; on release 1.4 it sees none of these in its 19 cases (runs rs01, rs02, rs03).
 
 **Pulse age.** Built as described under *Pulses* (*Time stamps*). The top's capture register takes the upper 23 bits of the age every cycle and, with the pulse, sums the upper 23 bits of the stamp both with and without the carry of the lower 25, so that the capture cycle adds 25 bits and selects, as in release 1.3. The partition gains 48 registers (1,695) and the top 256 (2,502) at synthesis, and the partition's placed utilization is 52.8% against 52.3% in release 1.3. A first build that kept 48 bits in both queue entries placed at 53.3%, over the outline's 52% +- 1 (f01). The long-pulse bench (``scripts/long_pulse.sh``, Verilator) holds one pulse open in all four channels for 2^25 + 6,000 cycles through chained windows and checks ``TRIG_TIME`` at the first three triggers and every descriptor's stamp: on release 1.3 all four stamps are 2^25 cycles late, on release 1.4 all four equal the first trigger's stamp (run lg01).
 

@@ -54,6 +54,8 @@ Release 1.4, with ``request_pending`` in place of the last request seen and ``id
   SKEW request held, phase 2, late 1: GATE_DELAY 00000005, done at 113181.300 ns, 0 errors so far
   SKEW PASS: no access and no answer from a reset of the other domain, and no spoiled answer, in 19 cases
 
+A first version of the mend made ``idle`` a register and changed nothing else. The top bench's ``reset_both`` run then ended with ``APB transfer to 8020 never completed`` at every seed tried (eight at 7.5 ns): after both resets, with the ``clk`` reset's synchronizer on ``pclk`` released one edge after the bridge's, the first transfer, now started an edge later, was forwarded while ``clk_running`` still held its reset value of 1 and the request toggle had just left reset; ``clk_running`` then fell for a cycle and abandoned it while the ``clk`` side answered it, and that answer reached the next transfer, a channel read, which held it as early, lost it when the ``clk`` side's next answer toggled back, and waited for ever. With the first start an edge sooner, as on 4fe0524's sources, the toggle was still in reset at that edge; 40 seeds of ``reset_both`` on those sources pass. A transfer is now forwarded only while ``clk_up`` is 1 too, which shows the ``clk`` reset an edge sooner; ``reset_both``, ``reset_clk``, ``reset_pclk`` and ``reset_test_mode`` then passed at seeds 1 to 3 at 7.5 and 8.333 ns, and the bench's 15 runs passed in sign-off's ``bench`` check.
+
 Release 1.3 passes all six held-request cases and still shows its faults of rs01: ``SKEW PASS: fault seen, 2 accesses with no transfer and 2 reads without pslverr``, as before.
 
 Not covered: the bench holds whole registers for 100 ps in zero-delay RTL, and does not hold ``request_pending``, ``busy`` or the bridge's ``idle``, which are 0 while an answer or a transfer waits, so their late clears change nothing. A clear of ``request_pending`` that lands after a ``clk`` edge at which the other request registers' clears already made a change of the toggle lets it rise until that clear lands; the mend holds the answer word only while the clears of the receiver's registers land within a ``clk`` period of each other (specification, *Clocks, modes and resets*), which the bench does not probe beyond 100 ps.
