@@ -531,7 +531,7 @@ Release 1.4 is release 1.3 with its defects repaired, laid out again as ``ppm_ch
 
 **Scan.** The top's scan stage takes the partition's chain lengths from ``ppm_channel_scan.tcl``, written beside the partition's abstract by ``scripts/scan_partition_report.tcl``, which traces the partition's chains in the database that the abstract comes from. Each ``clk`` chain of the top gets an equal share of all ``clk`` registers, partition registers counted in, and the floorplan and scan check fails when the chains of one clock differ by more than one register.
 
-**Top mutants.** The top's bench catches 22 of the 30 drawn mutants, under the bar of 26; the eight survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and, in turn, a channel write or a top register read waiting while the clock is stopped. It catches a request synchronizer stage that keeps its value through reset: the waiting transfer is performed twice, and the repeated answer of the write reaches the next read at some phases of the clocks, while the top read's two answers come one ``clk`` cycle apart and can pass the synchronizer unseen, so that the read never ends. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). A fourth, drawn since ``request_pending`` replaced the register of the last request seen, inverts ``request_change`` in the receiver's ``request_waiting``: the request words then load in every ``clk`` cycle but the two in which a request is taken. The ``pclk`` side changes them only at the edge that toggles the request, at least two ``clk`` edges before the synchronizer shows the toggle, and the ``clk`` side reads them only in the access cycle, so every access reads the same words; the difference lies only in when the registers load, which a simulation of the RTL does not show at the ports. Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all four undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
+**Top mutants.** The top's bench catches 22 of the 30 drawn mutants, under the bar of 26; the eight survivors change no output that a 40-second bench can reach. A new run, ``reset_test_mode``, resets the ``clk`` domain eight times in test mode with ``clk`` stopped throughout, with the request toggle at 1 before three resets in four and, in turn, a channel write or a top register read waiting while the clock is stopped. It catches a request synchronizer stage that keeps its value through reset: the waiting transfer is performed twice, and the repeated answer of the write reaches the next read at some phases of the clocks, while the top read's two answers come one ``clk`` cycle apart and can pass the synchronizer unseen, so that the read never ends. Three survivors cannot change an output: bit 65 of the queue head (width bit 9 of a waiting pulse, which has fewer than 48 samples), the lost reset of ``end_qualified`` (read only with ``end_strobe``, which follows the ``finish`` that writes it) and ``load_age_upper`` with the queue taken as idle (a pulse that ends while another waits started after that one ended, so its age bits 47:25 are 0). A fourth, drawn since ``request_pending`` replaced the register of the last request seen, inverts ``request_change`` in the receiver's ``request_waiting``: the request words then load in every ``clk`` cycle but the two in which a request is taken. The ``pclk`` side changes them only at the edge that toggles the request, at least two ``clk`` edges before the synchronizer shows the toggle, and the ``clk`` side reads them only in the access cycle, so every access reads the same words; the difference lies only in when the registers load, which a simulation of the RTL does not show at the ports. Sign-off's proof of each runs under a limit of 20 CPU seconds, which its ``patience`` setting does not raise, and leaves all four undecided. A k-induction proof of the first and third on a copy of the partition's formal model passed, but that proof is not part of the project's checks. The workload run sets a top-histogram shift of 6, 5, 7 and 4 in channels 0 to 3, so that the pulses' tops, near code 500 and up, fall in distinct bins and every bit of the field matters: with release 1.3's shift of 3 in every channel they fell in the saturating bin at shifts 1 to 3 alike, and a stuck bit 1 of channel 0's shift survived once the bridge's timing after ``presetn`` moved the ``reset_pclk`` run's random stream, which had caught it by chance. Four need more cycles than the bench has: the stamp's upper sum and its operand bit 15 need the time counter past 2^25 and an age of 2^40 cycles, the engine's carry into the upper age bits a pulse of about 2^25 cycles, and bit 18 of a histogram write word 262,144 pulses in one bin, about 4 million cycles.
 
 **Flow.** ``repair_timing`` strung chains of rebuffer cells along the stamp path of the top (140 of them after the clock tree in a trial, f02) and left the partition's dB converter about 0.3 ns short after the tree. The release's own placement and clock-tree stages (``flow/scripts_133fix``) therefore remove every rebuffer cell that drives or is driven by another after the setup repair and repair again by sizing alone (``repair.tcl``). The global-route stage repairs inside an incremental route, where removing buffers crashed the session, so it only sizes again. The route stage is release 1.3's. The top's ECO stage repairs by sizing and pin swaps alone, since rebuffering and buffer removal each stopped it on RSZ-0074. It also sizes up by one step every buffer of a clock branch whose registers arrive more than 0.45 ns after their clock's mean at slow: the ``pclk`` registers of the crossings stand beside their ``clk`` partners near the die's centre, 1.1 mm from the APB block, and the request toggle, a port register, arrived 0.61 ns after the port registers' mean against sign-off's bound of 0.6 ns (x02). A clock port whose load reads over 0.163 ns of slew at slow on sign-off's extraction drives a ``buf_16`` beside it, since the rebuilt top's first ``clk`` repeater stood 380 um from the port (x02), and a clock driver whose load reads over 0.163 ns goes one size up. The threshold is the bound of 0.165 ns less 1%: a net that the stage leaves alone keeps sign-off's figure, while sizing a driver routes its input net again, and in a channel that route can come out longer (so18). A long-wire repeater of the tree stage (``clkbuf_slew_N``) that is its driver's only load and drives only the next clock buffer, within 150 um of that driver, is taken out. The tree stage gives the loads of a long clock wire a repeater halfway between the driver and their centre, and where the loads lie on all sides of the driver that point is beside it: three such repeaters in a row gave the descriptor FIFO's port registers a ``clk`` port skew of 0.570 ns against sign-off's 0.5 on the top rebuilt with the mended handshake; with two taken out it reads 0.441 ns (so18). The tree's delay chains look the same and are meant, so the rule goes by the repeaters' name. The partition's ECO stage (``eco_partition.tcl``) does not call the resizer's setup repair, which stopped on RSZ-0074 there too and whose estimates read 0.3 ns better than sign-off's extraction of its result. On sign-off's parasitics it removes buffers that drive only the next cell of a failing path, clocks a failing register later through one to three ``buf_2`` cells where every path that the register launches has 0.5 ns to spare beyond its miss, and gives the far loads of a slow clock driver a repeater halfway along the routed wire, at the nearest point clear of the SRAMs: Metal1 to Metal4 cannot cross an SRAM, so a clock wire from above the SRAMs to the channel between the CCDF SRAMs runs round them, about 1 mm long (``wires.tcl`` walks the wire). The partition's dB converter, an 8 x 10 bit multiplier and a 22-bit sum in one cycle, needs all of that: its capture registers ``u_db.table_mantissa`` are clocked two or three stages later (x01). The run record f01 gives the builds that led to the release's layout, x01 and x02 those of the partition's ECO stage.
 

@@ -122,7 +122,12 @@ set cts_balance_tolerance 0.05
 
 # GLOBAL ROUTE
 # Metal2 is kept loose for pin access, which speeds up detailed routing.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal4 carries the nets between the APB block at the north edge and the
+# crossing registers at the die's centre through the 50 um channel between
+# the upper partitions; at 0.15 its mouth overflowed by one track in two
+# tiles on the top built with the mended bridge (so19), and 0.10 gives each
+# tile there about one more.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set grt_balance_tolerance 0.07     ;# above half of one delay buffer
 set antenna_cell sg13g2_antennanp
 # The top's own input pins get no diode: 130 of them crowded the north strip
