@@ -148,7 +148,7 @@ Full scan at both levels. The top has six chains, and chains 0 to 3 run through 
    * - 5
      - ``pclk``
      - ``scan_in[5]``, every ``pclk`` flop, ``scan_out[5]``
-     - 92; 92; 96
+     - 92; 92; 97
 
 Partition k is ``u_channelk``. Inside it, ``scan_in[0]`` enters its first chain and ``scan_out[0]`` returns to the top, which wires it straight to ``scan_in[1]`` of the same partition. A full load takes 1,765 shift cycles, 1,774 in release 1.1, whose 49 new registers joined the five ``clk`` chains where each passes nearest, and 1,838 in release 1.4. Releases 1.2 and 1.3 were stitched with release 1.0's partition length, so their chains hold 1,742 (0 to 3) and 1,774 (4) registers. No chain mixes clocks, so no lockup latch is needed, and no chain ends on the first stage of a synchronizer. Chains are stitched by location after placement, so their order follows the layout and is read from the final netlist. The chain lengths were checked by shifting a pattern through every chain in simulation of the final netlists (so05, and so07 for release 1.1). Clock gates are sg13g2_slgcp_1 with the test enable on ``scan_en``.
 

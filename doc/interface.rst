@@ -606,4 +606,4 @@ Resets
 Scan
 ----
 
-``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register that has a reset directly (in release 1.4 all but the APB answer word and its error flag), so a reset in test mode clears both halves of the APB handshake even with ``clk`` stopped throughout. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers in release 1.0, 1,774 in release 1.1, 1,742 (chains 0 to 3) and 1,774 (chain 4) in releases 1.2 and 1.3, and 1,838 (chains 0 to 3) and 1,837 (chain 4) in release 1.4; chain 5 holds 92 registers, 96 in release 1.4; a full load takes as many shift cycles as the longest chain.
+``scan_en`` = 1 shifts every chain by one bit per clock edge; both clock ports then carry the shift clock. ``test_mode`` = 1 lets ``rst_n`` and ``presetn`` reach every register that has a reset directly (in release 1.4 all but the APB answer word and its error flag), so a reset in test mode clears both halves of the APB handshake even with ``clk`` stopped throughout. Both are 0 in functional use. Top chains 0 to 3 pass through both chains of partition 0 to 3 and then through top ``clk`` registers; chain 4 holds the top's other ``clk`` registers and chain 5 the ``pclk`` registers. Chains 0 to 4 hold 1,764 or 1,765 registers in release 1.0, 1,774 in release 1.1, 1,742 (chains 0 to 3) and 1,774 (chain 4) in releases 1.2 and 1.3, and 1,838 (chains 0 to 3) and 1,837 (chain 4) in release 1.4; chain 5 holds 92 registers, 97 in release 1.4; a full load takes as many shift cycles as the longest chain.

@@ -704,7 +704,7 @@ The table gives, for each port group, the worst figure over its pins at each pla
 Scan
 ----
 
-Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1, and 1,838 (chains 0 to 3) and 1,837 (chain 4) with 1,695 in each partition in release 1.4, so a full load takes 1,838 shift cycles there; releases 1.2 and 1.3 were stitched with release 1.0's partition length and hold 1,742 and 1,774); the ``pclk`` chain holds all ``pclk`` registers, 92 and 96 in release 1.4, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
+Full scan at both levels, chains stitched by location. The partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top has six: chains 0 to 3 pass through both chains of partition 0 to 3 and go on through the top ``clk`` registers nearest that partition's ``scan_out`` pin, chain 4 holds the top's other ``clk`` registers, and chain 5 the ``pclk`` registers, which are few. The five ``clk`` chains are balanced (1,764 or 1,765 registers each with 1,679 in each partition, 1,774 each in release 1.1, and 1,838 (chains 0 to 3) and 1,837 (chain 4) with 1,695 in each partition in release 1.4, so a full load takes 1,838 shift cycles there; releases 1.2 and 1.3 were stitched with release 1.0's partition length and hold 1,742 and 1,774); the ``pclk`` chain holds all ``pclk`` registers, 92, and 97 in release 1.4, since no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind the project's wrapper, with the test enable on ``scan_en``. ``test_mode`` makes every reset come from its pin.
 
 Verification
 ------------

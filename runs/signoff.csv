@@ -40,19 +40,19 @@ cygnus_ppm_133fix,bench_dropped_samples,0
 cygnus_ppm_133fix,bench_samples_per_cycle,4
 cygnus_ppm_133fix,bench_trace_latency_max,9
 cygnus_ppm_133fix,bench_trace_latency_spread,0
-cygnus_ppm_133fix,cell_area_um2,255754
+cygnus_ppm_133fix,cell_area_um2,262282
 cygnus_ppm_133fix,core_area_um2,6.45265e+06
 cygnus_ppm_133fix,die_area_um2,6.45265e+06
-cygnus_ppm_133fix,excepted_endpoints,474
+cygnus_ppm_133fix,excepted_endpoints,480
 cygnus_ppm_133fix,exceptions,14
-cygnus_ppm_133fix,hold_slack_ns,0.035412
+cygnus_ppm_133fix,hold_slack_ns,0.033306
 cygnus_ppm_133fix,max_delays_ns,27.5
 cygnus_ppm_133fix,period_ns,7.5
-cygnus_ppm_133fix,power_mw,40.2317
-cygnus_ppm_133fix,setup_slack_ns,0.363804
-cygnus_ppm_133fix,synth_cells,8915
-cygnus_ppm_133fix,timed_endpoints,16038
-cygnus_ppm_133fix,wire_length_um,1.39367e+06
+cygnus_ppm_133fix,power_mw,40.4666
+cygnus_ppm_133fix,setup_slack_ns,0.302698
+cygnus_ppm_133fix,synth_cells,8850
+cygnus_ppm_133fix,timed_endpoints,16045
+cygnus_ppm_133fix,wire_length_um,1.43173e+06
 cygnus_ppm_133lp,bench_dropped_pulses,0
 cygnus_ppm_133lp,bench_dropped_samples,0
 cygnus_ppm_133lp,bench_samples_per_cycle,4
