@@ -136,7 +136,7 @@ Full scan at both levels. The top has six chains, and chains 0 to 3 run through 
    * - Chain
      - Clock
      - Path
-     - Length (so05; so07; so18)
+     - Length (so05; so07; so19)
    * - 0 to 3
      - ``clk``
      - ``scan_in[k]``, partition k's chain 0 (840 flops, 848 in release 1.4), its chain 1 (839, 847), 85 top flops near that partition (95 in release 1.1, 143 in release 1.4), ``scan_out[k]``

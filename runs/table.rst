@@ -557,3 +557,13 @@ Each row is one run of the flow that decided something. Slack is the worst setup
      - 0
      - 8.55 mW / 40.23 mW
      - ``so18_release_14.rst``
+   * - so19
+     - ppm_channel_133fix, cygnus_ppm_133fix
+     - the top laid out again with the answer word and the held request word safe from the other reset's clears; Metal4 derated 0.10 in the top's global route after an overflow of 8 at the channel between the upper partitions; partition passes, top open on mutants alone (22 of 30); every own script passes
+     - +0.025 / +0.303
+     - 0 / 0
+     - +0.034 / +0.033
+     - 0
+     - 0
+     - 8.55 mW / 40.47 mW
+     - ``so19_release_14.rst``

@@ -8,7 +8,7 @@ Release 1.2 is the 133 MHz speed grade of release 1.1 (`clk` at 7.5 ns): the sam
 
 Release 1.3 is release 1.2 at lower power (`ppm_channel_133lp` and `cygnus_ppm_133lp`): clock trees sized to their load, clock gates on registers whose enables are low in most cycles, and SRAM read enables only on a read, with release 1.2's function, timing, outline and pins. The workload's power falls from 63.60 to 38.09 mW.
 
-Release 1.4 repairs the defects of release 1.3 (`ppm_channel_133fix` and `cygnus_ppm_133fix`): a reset of one clock domain alone no longer lets the other side of the APB handshake start an access or take an answer, nor change the answer word as it is taken; APB transfers keep their stated lengths at `clk` 8.333 and 7.5 ns; a pulse longer than 2^25 cycles gets its first sample's stamp; and the top's five `clk` scan chains are balanced. Outline, ports, pins and pin order are release 1.3's, which are release 1.1's.
+Release 1.4 repairs the defects of release 1.3 (`ppm_channel_133fix` and `cygnus_ppm_133fix`): a reset of one clock domain alone no longer lets the other side of the APB handshake start an access or take an answer, nor change the answer word or the held request word while the other side may take it; APB transfers keep their stated lengths at `clk` 8.333 and 7.5 ns; a pulse longer than 2^25 cycles gets its first sample's stamp; and the top's five `clk` scan chains are balanced. Outline, ports, pins and pin order are release 1.3's, which are release 1.1's.
 
 ![Routed top level of release 1.1](runs/cygnus_ppm_eco_route.png)
 
@@ -18,7 +18,7 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 
 ## Status
 
-Release 1.4, the repair of release 1.3, is built (so18) but not signed off: its partition gives SIGNOFF PASS, and its top passes every check but `mutants`, which falls short of the bar (23 of 30 against 26); every own script passes on both levels, the clock-slew check and the strict antenna deck included. The top is laid out again with the APB handshake mended: `rst_n` no longer changes the answer word as it is taken, and transfers keep their stated lengths at `clk` 8.333 and 7.5 ns. Each repair's test passes on release 1.4 and fails on release 1.3 or on release 1.4's first sources (design review, rows D1 to D5); see its section below.
+Release 1.4, the repair of release 1.3, is built (so19) but not signed off: its partition gives SIGNOFF PASS, and its top passes every check but `mutants`, which falls short of the bar (22 of 30 against 26); every own script passes on both levels, the clock-slew check and the strict antenna deck included. The top is laid out again with the APB handshake mended: no order in which `rst_n`'s clears land can load the answer word while it waits for the `pclk` side, no `presetn` clear can reload the held request word while the `clk` side may take it, and transfers keep their stated lengths at `clk` 8.333 and 7.5 ns. Each repair's test passes on release 1.4 and fails on release 1.3 or on release 1.4's earlier sources (design review, rows D1 to D7); see its section below.
 
 Release 1.3 is signed off at both of its levels, with every own script passing on its top and the clock-slew check on both levels, in `make signoff` from a clean checkout (so12), whose final netlists and DEF equal those of the development build so11 at its two levels and those of so09 at the five levels of releases 1.0 to 1.2; `signoff run --release` on its two levels gave SIGNOFF PASS with the same figures (so13); see its section below. Release 1.2 is signed off at both of its levels, with every own script passing on its top, in `make signoff` from a clean checkout of its design commit (so09); see its section below. Releases 1.0 and 1.1 are signed off. Release 1.1's top (the ECO, run e01) ended in SIGNOFF PASS under its own configuration, with its goals and `frozen` met, and every own script passed on it (run so07). `make signoff` from a clean checkout of release 1.1's design commit (so08) rebuilt release 1.0's partition and top and the ECO byte-identical to those databases and gave SIGNOFF PASS for the partition, the release 1.0 top and the ECO top, with every own script passing on both tops; so09, from release 1.2's design commit, did so again with the same final netlists and DEF, and release 1.1's hand-off views built from it equal so07's manifest in every LEF, netlist, Liberty and SDC. Release 1.0's figures come from so05 (partition run p08, top run t07), whose design files are those of commit 2e7bfaf, and `make signoff` from a clean checkout of that commit (so06) rebuilt both levels to the same final netlists. The figures below are release 1.1's: the partition is release 1.0's and its figures are from so05; the top's are from so07 unless a row names another run. `signoff/pending` lists release 1.4's open items and none of releases 1.0 to 1.3, and `signoff run --release` on so09's build, which judges the release bars under which nothing may be open, gave SIGNOFF PASS at all five levels with every figure equal to so09's (so10). Every timing view, in the flow and in the hand-off, is written in a session with its corner alone loaded, and each fast view reads its own corner's clock-to-output (v01). Flat timing also reports the worst path inside each partition instance: at every release, level and corner it reads the same as or better than the partition's own sign-off (v02). The RTL, model, bench, constraints and flow are frozen as released (see below).
 
@@ -49,41 +49,44 @@ The partition's five surviving mutants and the argument for each are in the spec
 
 | Item | Value |
 |---|---|
-| Version | 1.4, 2026-12-28: repair of release 1.3, not yet signed off |
-| Change | Release 1.3 with its defects repaired, laid out again as `ppm_channel_133fix` and `cygnus_ppm_133fix` with release 1.3's clocks, SRAMs, outline, ports, pins, pin order and partition pins. (1) A reset of one domain alone no longer clears the other side's compared handshake registers; it reaches them as synchronized data ahead of the toggle it clears, so it cannot start an access or answer a waiting transfer between edges. (2) `rst_n` no longer changes the answer word or its error flag, which have no reset; the `pclk` side refuses an answer that `rst_n` may have spoiled or made up on `clk_up`, one register behind the `clk` reset's synchronizer, so a read that meets `rst_n` ends with `apb_pslverr` or with its whole answer (specification, *Clocks, modes and resets*). (3) A transfer takes 6 `pclk` cycles for a top register or a refused access and 8 for a channel word or `CLEAR` at `clk` 8.333 and 7.5 ns: the access runs in the cycle in which it is accepted, and the `pclk` side holds a channel word's answer to the fifth edge (specification, *APB bridge*). (4) The pulse age is 48 bits, its upper 23 bits on `pulse_data[22:0]` in the cycle before `pulse_valid`, so every descriptor carries its first sample's stamp for a pulse of any length (interface note, *Time stamps*). (5) The top's scan stage takes the partition's chain lengths from the partition being assembled, so the five `clk` chains hold 1,838 and 1,837 registers, and the floorplan and scan check fails on chains more than one register apart. The sources are `grade133fix/rtl.patch` on release 1.3's (`make repair-diff`); the flow's own stages for the release are in `flow/scripts_133fix` |
-| Changes at the ports against release 1.3 | A transfer pending when `rst_n` is asserted in the cycle before the one in which `apb_pready` is 1 ends with its whole answer instead of `apb_pslverr` (interface note, *Requests that meet*); at `clk` 7.5 ns a channel word or `CLEAR` no longer ends in 7 cycles (interface note, *Registers*); the `pclk` scan chain holds 96 registers, not 92 |
-| Design commit | bc75a4b, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so18 was built from them in the project's folder |
-| Verdicts | Development build so18: `ppm_channel_133fix` SIGNOFF PASS (the partition is so16's, unchanged); `cygnus_ppm_133fix` SIGNOFF OPEN on mutants alone (23 of 30), with the other 30 checks passing, `clocks`, `frozen`, `goals` and `levels` included; both rows recorded. Own scripts all pass: four-state reset, reset-skew bench (seven cases) and long-pulse bench, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing, the clock-slew check of both levels and the strict antenna deck on the top. The mutants row stands in `signoff/pending` |
+| Version | 1.4, 2026-12-29: repair of release 1.3, not yet signed off |
+| Change | Release 1.3 with its defects repaired, laid out again as `ppm_channel_133fix` and `cygnus_ppm_133fix` with release 1.3's clocks, SRAMs, outline, ports, pins, pin order and partition pins. (1) A reset of one domain alone no longer clears the other side's compared handshake registers; it reaches them as synchronized data ahead of the toggle it clears, so it cannot start an access or answer a waiting transfer between edges. (2) `rst_n` no longer changes the answer word or its error flag, which have no reset and load only as an access ends: the `clk` side's request flag that starts an access is 0 while an answer waits, and `rst_n` clears every register that it reads to a value that holds the access off. The `pclk` side refuses an answer that `rst_n` may have spoiled or made up on `clk_up`, one register behind the `clk` reset's synchronizer, so a read that meets `rst_n` ends with `apb_pslverr` or with its whole answer. `presetn` no longer reloads the held request word: the bridge's idle state is a register that `presetn` clears, and a transfer is forwarded only while `clk_up` is 1 (specification, *Clocks, modes and resets*). (3) A transfer takes 6 `pclk` cycles for a top register or a refused access and 8 for a channel word or `CLEAR` at `clk` 8.333 and 7.5 ns: the access runs in the cycle in which it is accepted, and the `pclk` side holds a channel word's answer to the fifth edge (specification, *APB bridge*). (4) The pulse age is 48 bits, its upper 23 bits on `pulse_data[22:0]` in the cycle before `pulse_valid`, so every descriptor carries its first sample's stamp for a pulse of any length (interface note, *Time stamps*). (5) The top's scan stage takes the partition's chain lengths from the partition being assembled, so the five `clk` chains hold 1,838 and 1,837 registers, and the floorplan and scan check fails on chains more than one register apart. The sources are `grade133fix/rtl.patch` on release 1.3's (`make repair-diff`); the flow's own stages for the release are in `flow/scripts_133fix` |
+| Changes at the ports against release 1.3 | A transfer pending when `rst_n` is asserted in the cycle before the one in which `apb_pready` is 1 ends with its whole answer instead of `apb_pslverr` (interface note, *Requests that meet*); at `clk` 7.5 ns a channel word or `CLEAR` no longer ends in 7 cycles (interface note, *Registers*); after `presetn` the bridge takes its first transfer a `pclk` edge later; the `pclk` scan chain holds 97 registers, not 92 |
+| Design commit | 1522dbd, whose design files are the patch, `constraints/*_133fix_*.sdc`, `flow/*_133fix`, `flow/scripts_133fix`, `designs/*_133fix.json` and `signoff/*_133fix.toml` with the locked limits of their names; so19 was built from them in the project's folder, and a build of them in an empty folder from a clean clone gave byte-identical final netlists and DEF at both levels |
+| Verdicts | Development build so19: `ppm_channel_133fix` SIGNOFF PASS (the partition is so16's, unchanged); `cygnus_ppm_133fix` SIGNOFF OPEN on mutants alone (22 of 30), with the other 30 checks passing, `clocks`, `frozen`, `goals` and `levels` included; both rows recorded. Own scripts all pass: four-state reset, reset-skew bench (19 cases) and long-pulse bench, scan shift through every chain, floorplan and scan check of both levels, flat timing with every budget line, IR sum, TopMetal2 spacing, the clock-slew check of both levels and the strict antenna deck on the top. The mutants row stands in `signoff/pending` |
 | Open items | See *Open items of release 1.4* below |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Reset of one domain alone | no access and no answer from the other domain's reset (interface note, *Resets*) | reset-skew bench: none in four cases with the compared registers cleared 100 ps apart; release 1.3: two accesses with no transfer and two reads ending without `apb_pslverr` | rs01 |
+| `presetn` as the `clk` side takes a request | a write may or may not take effect (interface note, *Requests that meet*), and none that no transfer addressed | reset-skew bench, `presetn` 50 ps before the `pclk` edge after a write starts, the bus already holding another write and `apb_psel` falling 100 ps later or at once, three clock phases: the other register keeps its value in all six; on the sources of 4fe0524 one phase writes it | rs03 |
 | Read that meets `rst_n` as its answer is taken | `apb_pslverr`, or the whole answer | reset-skew bench, `rst_n` 50 ps before the edge that takes a read of `GATE_WIDTH`, the word's or the error flag's change 100 ps late or neither: the whole word in all three cases; on the sources of 8665f57: the word 0 and no error when the flag is late | rs02 |
+| Read whose answer waits as `rst_n` falls | `apb_pslverr`, or the whole answer | reset-skew bench, `rst_n` 50 ps before a `clk` edge in the last `pclk` cycle before the answer is taken, the clears of `request_settled` and `pclk_live` (and of the synchronizer's output) 100 ps late or none, `GATE_WIDTH` and a channel word: the whole word in all six cases; on the sources of 4fe0524: the status word and no error in four | rs03 |
 | APB transfer length | 6 `pclk` cycles for a top register or a refused access, 8 for a channel word or `CLEAR` (interface note, *Registers*) | top bench's `lengths` run at `clk` 8.333 and 7.5 ns, `pclk` 19.9 and 20.1 ns: 1,134 transfers of 6 and 240 of 8, none other; on the sources of 8665f57: 7 and 9 at 8.333 ns; releases 1.2 and 1.3: three channel transfers of 7 at 7.5 ns | ln01 |
 | Time stamp of a long pulse | the first sample's stamp, for any pulse length | 2^25 + 6,000-cycle pulse in all four channels: stamps equal the first trigger's; release 1.3: 2^25 cycles late | lg01 |
-| Scan chains | balanced top chains | `clk` chains of 1,838 x 4 and 1,837 (release 1.3: 1,742 x 4 and 1,774), `pclk` chain 96, shift simulated through every chain | sc01, so18 |
-| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.025 ns (`u_db`, after the ECO stage; so14: -0.403), top +0.364 ns at sign-off; flat +0.025 ns, inside the partitions | so18, x01 |
-| Hold | met at slow and fast | partition +0.034 ns and top +0.035 ns at fast (`u_desc_fifo.u_beat1_sram.u_macro/A_DIN[62]`) at sign-off; flat +0.034 ns at fast | so18 |
-| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 39.0% (`scan_in[0]` of `u_channel0`), latest output 32.6% (`pulse_data[13]` of `u_channel2`) | so18 (flat) |
-| Power in the workload | partition at most 11.99 mW, top with partitions at most 57.2 mW | partition 8.55 mW (release 1.3: 8.134), top with partitions 40.23 mW (38.09) | so18 |
-| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical | top worst 0.162 ns at slow (`u_apb_bridge.apb_prdata[5]`); partition 0.164 ns at slow (so15: 0.175 ns, failing, at the ECO's repeater) | so18, x02 |
-| Port skew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of their mean | `clk` 0.441 ns (`u_desc_fifo.desc_valid`; 0.570 before the ECO took out two serial clock repeaters), `pclk` 0.146 ns | so18 |
-| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.052% + 0.157% = 0.209%; VSS 0.079% + 0.203% = 0.282% | so18 |
-| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so18 (workload run) |
-| Coverage | 90% of lines and branches | partition 99.7% and 97.8%, top 99.0% and 97.2% | so18 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 17, top 23 (fails) and 18 | so18 |
+| Scan chains | balanced top chains | `clk` chains of 1,838 x 4 and 1,837 (release 1.3: 1,742 x 4 and 1,774), `pclk` chain 97, shift simulated through every chain | sc01, so19 |
+| Clock, setup | 133.3 MHz (7.5 ns) at slow_1p08V_125C, 5% OCV, 250 ps | partition +0.025 ns (`u_db`, after the ECO stage; so14: -0.403), top +0.303 ns at sign-off (recovery in shift; setup in func +0.324 ns); flat +0.025 ns, inside the partitions | so19, x01 |
+| Hold | met at slow and fast | partition +0.034 ns and top +0.033 ns at fast (`sample_data[27]` to `u_sample_path.lanes_q[25]`) at sign-off; flat +0.034 ns at fast | so19 |
+| Partition budget at each instance | inputs by 45%, outputs by 35% | met at all pins of the four instances in both modes; latest input 40.8% (`scan_in[0]` of `u_channel0`), latest output 33.6% (`cfg_rdata[17]` of `u_channel2`) | so19 (flat) |
+| Power in the workload | partition at most 11.99 mW, top with partitions at most 57.2 mW | partition 8.55 mW (release 1.3: 8.134), top with partitions 40.47 mW (38.09) | so19 |
+| Clock-path slew | 0.165 ns at slow and fast, 0.150 ns at typical | top worst 0.161 ns at slow (`u_gate_gen.u_slots_gate.u_cell/CLK`); partition 0.164 ns at slow (so15: 0.175 ns, failing, at the ECO's repeater) | so19, x02 |
+| Port skew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of their mean | `clk` 0.326 ns (`u_desc_fifo.desc_valid`), `pclk` 0.186 ns (`u_apb_bridge.edges[1]`) | so19 |
+| Static IR drop | 3% per rail, 1.5% at each level | VDD 0.052% + 0.162% = 0.214%; VSS 0.079% + 0.173% = 0.252% | so19 |
+| Trace latency, samples per cycle, drops | 9 cycles, 4.000, 0 | 9 cycles, spread 0; 4.000; 0 and 0 | so19 (workload run) |
+| Coverage | 90% of lines and branches | partition 99.7% and 97.8%, top 99.0% and 97.0% | so19 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 17, top 22 (fails) and 18 | so19 |
 | Partition utilization | 52% +- 1 before the clock tree | 52.8% placed (release 1.3: 52.3%) | so14 |
-| DRC, LVS, antennas | clean | clean at both levels by sign-off; the strict antenna deck on the top: no net at or over 200 (so15: one at 382, so16: two at 200.7 and 200.2) | so18 |
+| DRC, LVS, antennas | clean | clean at both levels by sign-off; the strict antenna deck on the top: none over 220, one net at 212.4 inside `u_channel0` (so15: one at 382; so16: two at 200.7 and 200.2; so18: none at 200) | so19 |
 
 ### Open items of release 1.4
 
-- The top's mutants are 23 of 30 against the bar of 26, the same draw and survivors as before the handshake was mended. The bench's `reset_test_mode` run catches a request synchronizer stage that keeps its value through a test-mode reset with `clk` stopped, now with a waiting top register read as well as a channel write, since the write's repeated answer can pass unseen at some clock phases. Of the seven survivors, three change no output (queue head bit 65, the lost reset of `end_qualified`, `load_age_upper` with the queue taken as idle; a k-induction proof of two of them ran outside the project's checks) and four need 4 million to 2^40 cycles (specification, *Repair of release 1.3*, *Top mutants*).
-- Of the partition's 70 signal inputs other than the clock, 36 have their pin diode joined to the pin only through Metal5 and 27 through Metal4, since the diodes are placed after the clock tree, when the rows at the pin cluster are full, and land 55 to 145 um away. A top wire that enters such a pin with about 100 um or more of Metal4 and no diode of the top's below Metal5 leaves the input gate unprotected at the Metal4 step of the strict deck, as in so15; the strict deck finds none over 220 on so18's top. Seating the diodes at the pins before global placement needs a new layout run of the partition (x02).
-- Thin margins: the partition's setup slack is +0.025 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01), and its hold at fast is +0.034 ns at one of those registers' scan inputs. The clock-slew checks pass by 1 ps in the partition (0.164 ns at `clkbuf_far_05940/A`) and by 3 ps at the top (0.162 ns), where the ECO stage leaves a clock driver alone below 0.163 ns, since sizing one in the channel routed its input net again and longer (so18).
+- The top's mutants are 22 of 30 against the bar of 26. The draw changed with the receiver: `request_change` inverted in `request_waiting` survives and changes no output, since the request words then load in every cycle but the two in which a request is taken and every access still reads the words that the `pclk` side holds; the other seven survivors are those of so16 to so18. The bench's `reset_test_mode` run catches a request synchronizer stage that keeps its value through a test-mode reset with `clk` stopped, now with a waiting top register read as well as a channel write, since the write's repeated answer can pass unseen at some clock phases. Of the eight survivors, four change no output (queue head bit 65, the lost reset of `end_qualified`, `load_age_upper` with the queue taken as idle, `request_waiting`; a k-induction proof of two of them ran outside the project's checks) and four need 4 million to 2^40 cycles (specification, *Repair of release 1.3*, *Top mutants*).
+- Of the partition's 70 signal inputs other than the clock, 36 have their pin diode joined to the pin only through Metal5 and 27 through Metal4, since the diodes are placed after the clock tree, when the rows at the pin cluster are full, and land 55 to 145 um away. A top wire that enters such a pin with about 100 um or more of Metal4 and no diode of the top's below Metal5 leaves the input gate unprotected at the Metal4 step of the strict deck, as in so15; the strict deck finds none over 220 on so19's top, and one net at 212.4 inside `u_channel0` that was not traced. Seating the diodes at the pins before global placement needs a new layout run of the partition (x02).
+- Thin margins: the partition's setup slack is +0.025 ns, reached by clocking six registers of the dB converter two or three `buf_2` stages later in the ECO stage (x01), and its hold at fast is +0.034 ns at one of those registers' scan inputs. The clock-slew checks pass by 1 ps in the partition (0.164 ns at `clkbuf_far_05940/A`) and by 4 ps at the top (0.161 ns, so19), where the ECO stage leaves a clock driver alone below 0.163 ns, since sizing one in the channel routed its input net again and longer (so18). The top's hold at fast is +0.033 ns (so19).
 - `clk_up` is a one-register synchronizer of the `clk` reset on `pclk`, chosen so that the refusal of a spoiled answer comes a `pclk` edge before the answer can be taken without lengthening a transfer; it relies on a whole `pclk` cycle of settling time rather than a second register (specification, *Clocks, modes and resets*).
+- No clear of `rst_n` loads the answer word while it waits for the `pclk` side only while the clears of the receiver's registers land within a `clk` period of each other; the reset-skew bench holds them 100 ps apart and no more (specification, *Clocks, modes and resets*; rs03).
 - `make signoff` now fails the floorplan and scan check on the tops of releases 1.2 and 1.3, whose chains are unbalanced; their files stay as released.
-- `signoff run --release` was not run: it fails on any open item, here the top's mutants row. The hand-off views are built from so18 (`runs/handoff_manifest_1.4.rst`); their LEFs were not compared with release 1.3's views in this build. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.099 ns in so18's ECO stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
+- `signoff run --release` was not run: it fails on any open item, here the top's mutants row. The hand-off views are built from so19 (`runs/handoff_manifest_1.4.rst`); their LEFs were not compared with release 1.3's views in this build. As in release 1.3: the top's flow reads four scan joints short of hold on the partition's budget views (-0.098 ns in so19's route stage), which sign-off and flat timing pass; metal density, SRAM internals and IR drop from real bumps are not checked by sign-off.
 - No script or patch of an earlier ECO or metal change is left unused by the new layout: releases 1.1 to 1.3 still build with their own, and release 1.4's top is laid out again from its synthesis.
 
 ## Release 1.3
@@ -186,12 +189,12 @@ The tools must be on `PATH`: OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosy
 - `make signoff` builds both levels and the ECO to GDS and runs `signoff` on the partition, the release 1.0 top and the ECO top, then the project's own scripts on both tops: the four-state reset check, the scan shift through every chain, flat timing across both levels, the cross-level IR sum, the floorplan check, the TopMetal2 spacing check and the kit's antenna deck read strictly (`scripts/antenna_strict.sh`, built at run time from the installed deck). It runs outside CI. From built databases it took 75 minutes on 4 threads in so05 for release 1.0: about 15 and 31 minutes for the two sign-off runs and 23 for the own scripts, of which 13 for the strict antenna deck. The ECO top adds a 23-minute sign-off run and about 20 minutes of own scripts (so07). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges the release bars (so10 ran those on so09's build), and `FLAT_EXCERPTS=DIR` writes the flat timing excerpts.
 - Release 1.2: `make grade` builds the grade's two levels under `build/ppm_channel_133` and `build/cygnus_ppm_133` from the released sources with the holdoff patch and `grade133/rtl.patch` applied to a copy (`make grade-diff` prints the grade's RTL changes against release 1.1's sources), and the synthesis of release 1.1's patched RTL that the grade top's `equiv` reads. `make signoff` runs release 1.1's chain (release 1.0's levels and the ECO top) and the grade's chain side by side, two jobs of `THREADS` threads each; `make signoff RELEASE=1.1` or `RELEASE=1.2` runs one of them. The grade's chain signs off both grade levels and runs every own script on the grade top with the grade's settings and SDC.
 - Release 1.3: `make lowpower` builds its two levels under `build/ppm_channel_133lp` and `build/cygnus_ppm_133lp` from release 1.2's sources with `grade133lp/rtl.patch` applied to a copy (`make lowpower-diff` prints the changes against release 1.2's sources). `make signoff` now runs the three chains side by side, `make signoff RELEASE=1.3` the new one alone. Release 1.3's chain signs off both levels and runs every own script on its top, and `scripts/check_clock_slew.sh` on both levels. The test command runs release 1.2's and release 1.3's steps in a group of their own beside the released levels' (`CI_GRADE_JOBS` threads, 4 by default); on 7293a25, with `CI_JOBS=6` and `CI_GRADE_JOBS=3` on a machine shared with a flow run, `.ci/run` passed 32 of 32 in 19 minutes from a clean clone with an empty HOME. On 58f5f7d, with the defaults, beside a hand-off run, it passed 32 of 32 in 17 minutes. On 796f692 and ce83e76, with the defaults, it passed 32 of 32 in 16 and 14 minutes.
-- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two own tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`); the transfer lengths are held by the top bench's `lengths` run, which sign-off runs with the others. The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, on 6bd8011 in 16 minutes (6, 3 and 3), on 2fc04d0, which holds release 1.4's flow as built for so16, in 21 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build, and on f048f62, which holds the mended handshake and the bench's `lengths` run, in 19 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build.
+- Release 1.4: `make repair` builds its two levels under `build/ppm_channel_133fix` and `build/cygnus_ppm_133fix` from release 1.3's sources with `grade133fix/rtl.patch` applied to a copy (`make repair-diff` prints the changes against release 1.3's sources). `make signoff` runs the four chains side by side, `make signoff RELEASE=1.4` the new one alone; it signs off both levels and runs every own script on its top, the clock-slew check on both levels, and the repair's two own tests (`scripts/reset_skew.sh`, `scripts/long_pulse.sh`); the transfer lengths are held by the top bench's `lengths` run, which sign-off runs with the others. The test command runs the repair's lock, design and bench checks, both tests on release 1.4 and, where each must show its fault, on release 1.3 (`SKEW_EXPECT=fault`, `LONG_PULSE_EXPECT=fault`), in a group of their own (`CI_REPAIR_JOBS` threads, 3 by default), and the repaired partition's flow through placement with the early checks in the grades' group. From clean clones with an empty HOME, beside flow runs, `.ci/run` passed 45 of 45 on 2563f22 in 18 minutes (`CI_JOBS=6`, `CI_GRADE_JOBS=3`, `CI_REPAIR_JOBS=2`), on a1f4156 in 23 minutes (4, 2 and 2), on 348dc6b, which adds the bench's `reset_test_mode` run, in 31 minutes (3, 2 and 2) beside a top build and a sign-off run, on 6bd8011 in 16 minutes (6, 3 and 3), on 2fc04d0, which holds release 1.4's flow as built for so16, in 21 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build, on f048f62, which holds the mended handshake and the bench's `lengths` run, in 19 minutes (4, 2 and 2) beside a clean-checkout release run and the hand-off build, and on 1522dbd, which holds the answer word's and the held request word's mends and the reset-skew bench's 19 cases, in 22 minutes (4, 2 and 2) beside a sign-off run and a clean-folder build.
 - `make handoff` writes the views of both levels for integration into `build/handoff` (release 1.1) and `build/handoff_1.2` (the grade; `make handoff-1.2` alone), `build/handoff_1.3` (`make handoff-1.3`) and `build/handoff_1.4` (`make handoff-1.4`) (see *Cygnus-PPM integration notes*), and `make pin-plan` writes the pin plan again from the final databases.
 
 ## Hand-off
 
-`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. Release 1.3's are built by `make handoff-1.3` into `build/handoff_1.3`, and `runs/handoff_manifest_1.3.rst` lists those of so11. Release 1.4's are built by `make handoff-1.4` into `build/handoff_1.4`, and `runs/handoff_manifest_1.4.rst` lists those of so18; its fast partition view reads its own corner's clock-to-output (`cfg_ack` at the smallest input slew: 1.06 ns fast, 1.65 ns typical, 2.69 ns slow). The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
+`make handoff` builds release 1.1's views from the final databases into `build/handoff`: the ECO top and the partition as released (`HANDOFF_RELEASE=1.0` takes release 1.0's top instead). The views are GDS, LEF with the antenna gate and diffusion areas of every signal pin, Liberty at slow, typical and fast (each written with its corner alone loaded), the netlist with and without physical cells, sign-off's SPEF at each corner and the SDC of each mode as the timer holds it. `runs/handoff_manifest.rst` lists the views of so07 with their sizes and checksums, and `runs/handoff_manifest_1.0.rst` those of release 1.0 (so05). Release 1.2's views are built by `make handoff-1.2` into `build/handoff_1.2` from the grade's final databases and sign-off's extraction, and `runs/handoff_manifest_1.2.rst` lists those of so09. Release 1.3's are built by `make handoff-1.3` into `build/handoff_1.3`, and `runs/handoff_manifest_1.3.rst` lists those of so11. Release 1.4's are built by `make handoff-1.4` into `build/handoff_1.4`, and `runs/handoff_manifest_1.4.rst` lists those of so19; its fast partition view reads its own corner's clock-to-output (`cfg_ack` at the smallest input slew: 1.06 ns fast, 1.65 ns typical, 2.69 ns slow). The grade top's LEF equals release 1.1's but for its antenna lines: the same size, pins, pin shapes and obstructions, so the chip takes only the new timing views and antenna values. No view is committed, so sign-off's `rebuilt` check has nothing to compare. The integration notes (*Cygnus-PPM integration notes*) give the clocks, resets, port timing, scan chains, power joins, layers, antenna handling and SRAM tie-offs, and what sign-off did not check (metal density, the inside of the SRAMs in DRC and LVS, IR drop with ideal supplies at the straps).
 
 ## Layout of the repository
 
